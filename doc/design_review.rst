@@ -105,5 +105,5 @@ The plan was reviewed before design work by working concrete cases through it an
    * - F
      - Test clocking. In shift mode the top's registers take scan_clk through the clock mux and the whole core tree (about 600 ps), while each partition's lane domain takes it straight from the scan_clk pin, so the scan inputs of the partitions missed hold by up to 510 ps and repair ran out of buffers. Inside the partition, the shift budget of the converter inputs (no earlier than the mean scan_clk arrival) needed hold delay on the converter inputs, which lengthens the functional path to C0 that the converter window of row E relies on. Found at the second pass.
      - serious
-     - None yet. The partitions' scan_clk pins could be fed from the core tree in test mode, and the partition's shift budgets derived from the top's tree rather than set at zero. Both change the plan and need their own review.
-     - partition clock tree stage (540 shift hold buffers), top clock tree run cts-3 (misses)
+     - The top drives each partition's scan_clk pin from the core_clk tree, which carries scan_clk in test_mode, so every lane and core register shifts on one tree. The pin hangs on the partition's delay chain from the strip trunk four stages ahead of its core_clk pin, because the partition's scan_clk insertion is 35 to 55 ps longer and the converter inputs keep a zero-cycle hold check at C0 in shift mode. A second review of this change found that test_mode must change only while clk_rst_n is low (now in the interface), and that the partition's functional constraints still give the pin a 10 ns clock, which clocks nothing there (open, minor). The partition's own shift budget on the converter inputs is unchanged and still puts a delay cell (104 ps at SS) on every converter input (open).
+     - bench with the change (23 of 23), top clock tree run cts-4 (see the top's run record), the partition's converter budget (open)

@@ -363,7 +363,7 @@ north_clk and east_clk are copies of core_clk tapped from the tree at its leaf l
 Lane clocks
 ~~~~~~~~~~~
 
-lane_clkN enters on the west edge in lane N's band and runs with its data to partition N. Inside the partition a static test mux (dmx_clock_select) replaces it with scan_clk while test_mode is high. Lane 7's clock crosses most of the die, about 475 um east and 200 um down, so its insertion is checked at the first clock tree.
+lane_clkN enters on the west edge in lane N's band and runs with its data to partition N. Inside the partition a static test mux (dmx_clock_select) replaces it with the partition's scan_clk pin while test_mode is high. The top drives that pin from the core_clk tree, which is scan_clk in test_mode, so every lane and core register shifts on one tree. Fed straight from the scan_clk pin, the partitions' lane registers were clocked about 600 ps before the top's registers, and their scan inputs missed hold by up to 510 ps (run cts-3). Lane 7's clock crosses most of the die, about 475 um east and 200 um down, so its insertion is checked at the first clock tree.
 
 Modes
 ~~~~~
@@ -571,7 +571,7 @@ The design is fully scanned except the clock mux and the reset synchronizers. Ch
      - ring
      - about 350
 
-The top's pins carry 80 chains, eight per partition and sixteen of the top's, in the order the interface manual gives. In shift mode every lane and core register is clocked from scan_clk, through the lane test mux and the core clock mux's scan branch, and ring registers from ring_clk. Falling-edge flops (C0 and the SRAM input registers) come first in a chain. A rising-edge flop that fed a falling-edge one would pass its new value on half a cycle later in the same shift cycle, and one bit would be lost. Scan flops are swapped in and stitched by location in the project's scripts, and the scan ports stand in the partition's RTL. No chain ends on the first stage of a synchronizer.
+The top's pins carry 80 chains, eight per partition and sixteen of the top's, in the order the interface manual gives. In shift mode every lane and core register is clocked from scan_clk through the core clock mux's scan branch and the core_clk tree, the lane registers also through the lane test mux, and ring registers from ring_clk. Falling-edge flops (C0 and the SRAM input registers) come first in a chain. A rising-edge flop that fed a falling-edge one would pass its new value on half a cycle later in the same shift cycle, and one bit would be lost. Scan flops are swapped in and stitched by location in the project's scripts, and the scan ports stand in the partition's RTL. No chain ends on the first stage of a synchronizer.
 
 Resets
 ------

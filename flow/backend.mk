@@ -4,8 +4,9 @@ CLOCK_NETS_dmx_top := core_clk ring_clk scan_clk $(foreach lane,0 1 2 3 4 5 6 7,
 export CTS_NETS := $(CLOCK_NETS_$(LEVEL))
 CLOCK_ROOT_GATE_dmx_top := u_clock_mux.u_or OR3x4_ASAP7_75t_SL
 export CTS_ROOT_GATE := $(CLOCK_ROOT_GATE_$(LEVEL))
-# macro, clock pin and the buffer levels above the leaves at which it joins the register tree
-export CTS_MACRO_TAPS := fakeram7_* clk 0 dmx_lane core_clk 4
+# macro or clock gate, clock pin and the buffer levels above the leaves at which it joins the
+# register tree. The forwarded clocks' gates join at the leaves like the SRAMs.
+export CTS_MACRO_TAPS := fakeram7_* clk 0 ICGx1_ASAP7_75t_R CLK 0
 export CTS_MACRO_BUFFER := BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
 export CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
@@ -13,18 +14,44 @@ export CTS_CLUSTER_SIZE := 20
 export CTS_CLUSTER_DIAMETER := 20
 export CTS_SETUP_MARGIN := 5
 export CTS_HOLD_MARGIN := 10
+# The top's core_clk runs from the mux along the south strip and up one riser for each pair of
+# lanes, and the builder makes one tree for each pair above its riser.
+ifeq ($(LEVEL),dmx_top)
+export CTS_TRUNK_SCRIPT := flow/cts_trunk.tcl
+export CTS_TRUNK_NET := core_clk
+export CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+export CTS_TRUNK_PARTITION := $(PARTITION)
+export CTS_TRUNK_CHAIN_BUFFER := BUFx4_ASAP7_75t_SL
+export CTS_TRUNK_CHAIN_LENGTH := 7
+# In shift mode the partition's converter inputs have a zero-cycle hold check at C0, and its scan_clk
+# insertion exceeds its core_clk insertion by 35 to 55 ps, so its scan_clk pin leads by four stages.
+# Its lane registers clock nothing in the functional modes.
+export CTS_TRUNK_PIN_LEADS := scan_clk 4
+endif
 
 # routing
 CLOCK_LAYERS_dmx_lane := M4-M5
 CLOCK_LAYERS_dmx_top := M4-M7
 LAYER_ADJUSTMENT_dmx_lane := M2 0.25 M3 0.25 M4 0.25 M5 0.25
-LAYER_ADJUSTMENT_dmx_top := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# The top's M6 and M7 carry the lane buses in long straight runs with few pin accesses, and a trial
+# global route on the placement of run top-3 overflowed mostly there (M6 over the partitions, M7 and
+# the channels where the buses descend to the partitions' pins).
+LAYER_ADJUSTMENT_dmx_top := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15
 export ROUTE_SIGNAL_LAYERS := M2-$(TOP_LAYER_$(LEVEL))
 export ROUTE_CLOCK_LAYERS := $(CLOCK_LAYERS_$(LEVEL))
 export ROUTE_LAYER_ADJUSTMENT := $(LAYER_ADJUSTMENT_$(LEVEL))
 export ROUTE_SETUP_MARGIN := 5
 export ROUTE_HOLD_MARGIN := 10
 export ROUTE_WNS_LIMIT := 30
+export ROUTE_SLEW_MARGIN := 20
+# A congestion iteration takes about six minutes at the top, against seconds in the partition.
+CONGESTION_ITERATIONS_dmx_lane := 30
+CONGESTION_ITERATIONS_dmx_top := 5
+export ROUTE_CONGESTION_ITERATIONS := $(CONGESTION_ITERATIONS_$(LEVEL))
+# The top's detailed route is most of its run, so it gets twice the partition's threads.
+ROUTE_THREADS_dmx_lane := 4
+ROUTE_THREADS_dmx_top := 8
+export ROUTE_THREADS := $(ROUTE_THREADS_$(LEVEL))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # eco
@@ -57,7 +84,7 @@ BACKEND_SETTINGS := LIB_FILES_FF MACRO_LIBS_FF ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_L
 LANE_SDC := $(wildcard $(SDC_DIR)/$(LEVEL)/*.sdc)
 
 $(STAMPS)/cts.md5: $(D)/5_place.odb FORCE
-	$(call stamp,$(D)/5_place.odb $(LANE_SDC) flow/cts.tcl flow/hold_shift.tcl flow/load.tcl,$(call stage_settings,CTS) $(BACKEND_SETTINGS))
+	$(call stamp,$(D)/5_place.odb $(LANE_SDC) flow/cts.tcl flow/hold_shift.tcl flow/load.tcl $(CTS_TRUNK_SCRIPT),$(call stage_settings,CTS) $(BACKEND_SETTINGS))
 
 $(STAMPS)/route.md5: $(D)/6_cts.odb FORCE
 	$(call stamp,$(D)/6_cts.odb $(LANE_SDC) flow/route.tcl flow/load.tcl,$(call stage_settings,ROUTE) $(BACKEND_SETTINGS))

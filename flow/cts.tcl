@@ -45,10 +45,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# designed trunk, where the level has one
+set clock_nets $::env(CTS_NETS)
+if {[info exists ::env(CTS_TRUNK_SCRIPT)]} {
+  source $::env(CTS_TRUNK_SCRIPT)
+}
+
 # The tree builder's characterization fails when it is run a second time in one session (CTS-0065),
 # so every clock is built in one call. Its dummy loads are left out because it finds no layout for
 # the inverter that it picks (CTS-0118).
-clock_tree_synthesis -clk_nets $::env(CTS_NETS) -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+clock_tree_synthesis -clk_nets $clock_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -72,6 +78,9 @@ foreach entry $macro_sinks {
       set distance $here
       set nearest $leaf
     }
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer of [$root getName] near [$inst getName]/$pin_name"
   }
   set source [[$nearest findITerm A] getNet]
   for {set level 0} {$level < $levels} {incr level} {

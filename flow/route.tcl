@@ -1,5 +1,5 @@
 source flow/load.tcl
-set_thread_count 4
+set_thread_count $::env(ROUTE_THREADS)
 read_db $::env(LEVEL_DIR)/6_cts.odb
 
 suppress_message STA 1212
@@ -32,9 +32,10 @@ set report [open $::env(LEVEL_DIR)/reports/route.rpt w]
 
 # The shift session's hold buffers and the tree's own repairs can leave slew and fanout misses,
 # which are mended on placement parasitics, because repair_design can't rebuild the routes of some
-# port nets after global routing (RSZ-0074).
+# port nets after global routing (RSZ-0074). Routed slews came out up to 16% above these estimates
+# on wide placement buffers (run lane-5), hence the margin.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 detailed_placement
 
 # global route
@@ -42,8 +43,15 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion $::env(LEVEL_DIR)/reports/congestion.rpt
-if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose} message]} {
-  report_line $report "global route overflows: $message"
+file delete -force $congestion
+set overflow [catch {global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $congestion -allow_congestion -verbose} message]
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+save_image -width $::env(PLACE_IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(LEVEL_DIR)/congestion.png
+gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+if {$overflow || ([file exists $congestion] && [file size $congestion] > 0)} {
+  report_line $report "global route overflows after $::env(ROUTE_CONGESTION_ITERATIONS) congestion iterations $message"
   close $report
   write_checkpoint 7_grt_failed
   error "global route overflows, see $congestion"

@@ -267,7 +267,8 @@ module dmx_top (
   // the flow stitches the top's own chains
   assign scan_out[79:64] = 16'h0000;
 
-  // lane partitions
+  // lane partitions. each partition's test clock is core_clk, which is scan_clk in test mode, so
+  // that its lane registers shift on the same tree as every other core register.
   dmx_lane u_lane0 (
     .lane_clk      (lane_clk0),
     .lane_rst_n    (lane_rst_n0),
@@ -298,7 +299,7 @@ module dmx_top (
     .ring_in_data  (ring_data[0]),
     .ring_out_valid(ring_valid[1]),
     .ring_out_data (ring_data[1]),
-    .scan_clk      (scan_clk),
+    .scan_clk      (core_clk),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:0]),
@@ -335,7 +336,7 @@ module dmx_top (
     .ring_in_data  (ring_data[1]),
     .ring_out_valid(ring_valid[2]),
     .ring_out_data (ring_data[2]),
-    .scan_clk      (scan_clk),
+    .scan_clk      (core_clk),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:8]),
@@ -372,7 +373,7 @@ module dmx_top (
     .ring_in_data  (ring_data[2]),
     .ring_out_valid(ring_valid[3]),
     .ring_out_data (ring_data[3]),
-    .scan_clk      (scan_clk),
+    .scan_clk      (core_clk),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:16]),
@@ -409,7 +410,7 @@ module dmx_top (
     .ring_in_data  (ring_data[3]),
     .ring_out_valid(ring_valid[4]),
     .ring_out_data (ring_data[4]),
-    .scan_clk      (scan_clk),
+    .scan_clk      (core_clk),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[31:24]),
@@ -446,7 +447,7 @@ module dmx_top (
     .ring_in_data  (ring_data[4]),
     .ring_out_valid(ring_valid[5]),
     .ring_out_data (ring_data[5]),
-    .scan_clk      (scan_clk),
+    .scan_clk      (core_clk),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[39:32]),
@@ -483,7 +484,7 @@ module dmx_top (
     .ring_in_data  (ring_data[5]),
     .ring_out_valid(ring_valid[6]),
     .ring_out_data (ring_data[6]),
-    .scan_clk      (scan_clk),
+    .scan_clk      (core_clk),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[47:40]),
@@ -520,7 +521,7 @@ module dmx_top (
     .ring_in_data  (ring_data[6]),
     .ring_out_valid(ring_valid[7]),
     .ring_out_data (ring_data[7]),
-    .scan_clk      (scan_clk),
+    .scan_clk      (core_clk),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[55:48]),
@@ -557,7 +558,7 @@ module dmx_top (
     .ring_in_data  (ring_data[7]),
     .ring_out_valid(ring_valid[8]),
     .ring_out_data (ring_data[8]),
-    .scan_clk      (scan_clk),
+    .scan_clk      (core_clk),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[63:56]),

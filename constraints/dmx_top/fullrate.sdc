@@ -34,11 +34,10 @@ source [file join [file dirname [info script]] common.sdc]
 # no receiver samples the scan outputs outside test
 set_false_path -to [get_ports scan_out*]
 
-# The partitions' views also hold the converter inputs' checks against scan_clk, which replaces
-# lane_clk behind each lane clock select in shift mode. With test_mode low the select passes
-# lane_clk, so scan_clk captures nothing from the converter, and the pair is only bounded.
-set_max_delay -ignore_clock_latency 833.3 -from [get_clocks lane_clk*] -to [get_clocks scan_clk]
-set_false_path -hold -from [get_clocks lane_clk*] -to [get_clocks scan_clk]
+# Each partition's test clock pin takes core_clk, which its lane clock select passes to the lane
+# registers only in test mode. With test_mode low the pin clocks nothing, but the partition's views
+# carry its converter, scan input and scan output arcs for shift mode, so it is held low here.
+set_case_analysis 0 [get_pins u_lane*/scan_clk]
 
 # converter, west edge
 foreach lane {0 1 2 3 4 5 6 7} {

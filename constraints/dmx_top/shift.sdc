@@ -1,6 +1,7 @@
 set core_period 10000
 set lane_period 10000
-set lane_clocks [lrepeat 8 scan_clk]
+# each partition's lane registers shift on core_clk, through its lane clock select
+set lane_clocks [lrepeat 8 core_clk]
 
 create_clock -name pll_a -period 833.3 [get_ports pll_a]
 create_clock -name pll_b -period 1111.1 [get_ports pll_b]
@@ -29,12 +30,11 @@ set_case_analysis 0 [get_ports lane_clk*]
 source [file join [file dirname [info script]] common.sdc]
 
 # converter, west edge
-set scan [at_mean_arrival scan_clk]
 foreach lane {0 1 2 3 4 5 6 7} {
   set converter [get_ports "cvt_data$lane* cvt_valid$lane"]
   set edge [register_edge [get_fanout -from $converter -flat -endpoints_only] setup]
-  set_input_delay {*}$scan {*}$edge -max 5000 $converter
-  set_input_delay {*}$scan {*}$edge -min 0 $converter
+  set_input_delay {*}$core {*}$edge -max 5000 $converter
+  set_input_delay {*}$core {*}$edge -min 0 $converter
 }
 
 # scan inputs
