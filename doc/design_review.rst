@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to 13 come from the first review and rows A to D from a second review of the revised plan. Every fix below is in the specification and the interface manual. Results of the testbench runs named below are in the run records (Testbench and function checks).
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to 13 come from the first review and rows A to D from a second review of the revised plan. Rows E to G were found by the runs, and the change made for row F was reviewed on its own. Every fix below is in the specification and the interface manual. Results of the testbench runs named below are in the run records (Testbench and function checks).
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +101,14 @@ The plan was reviewed before design work by working concrete cases through it an
      - The far lanes' converter data crosses the die from the west edge to its partition. Lane 7's reaches the partition about 951 ps after the lane clock edge at the pin (333 ps of input budget and 618 ps over about 740 um), too late for a falling-edge capture even with the whole 350 ps of lane clock insertion. Found at the top's first placement.
      - serious
      - None yet. The capture point has to move towards the west edge for the far lanes, or the lane clock has to travel with the data at matched delay, and either changes the plan and needs its own review. At the top's clock tree runs lane 7's buffered clock reached its partition pin 339 to 379 ps after the top pin, so the matched-delay route already breaks the 350 ps insertion limit with the partition's own 130 ps.
-     - top placement run top-1 and clock tree runs cts-1 to cts-3 (all miss, lane 7 by about 217 ps), the top's global route and flat timing (not yet run)
+     - top placement run top-1 and clock tree runs cts-1 to cts-4 (all miss, lane 7 by 229.6 ps on cts-4), flat clock check on cts-4 (lane clock insertion 192.2 to 567.4 ps, lanes 4 to 7 fail, an estimate before routing)
    * - F
      - Test clocking. In shift mode the top's registers take scan_clk through the clock mux and the whole core tree (about 600 ps), while each partition's lane domain takes it straight from the scan_clk pin, so the scan inputs of the partitions missed hold by up to 510 ps and repair ran out of buffers. Inside the partition, the shift budget of the converter inputs (no earlier than the mean scan_clk arrival) needed hold delay on the converter inputs, which lengthens the functional path to C0 that the converter window of row E relies on. Found at the second pass.
      - serious
      - The top drives each partition's scan_clk pin from the core_clk tree, which carries scan_clk in test_mode, so every lane and core register shifts on one tree. The pin hangs on the partition's delay chain from the strip trunk four stages ahead of its core_clk pin, because the partition's scan_clk insertion is 35 to 55 ps longer and the converter inputs keep a zero-cycle hold check at C0 in shift mode. A second review of this change found that test_mode must change only while clk_rst_n is low (now in the interface), and that the partition's functional constraints still give the pin a 10 ns clock, which clocks nothing there (open, minor). The partition's own shift budget on the converter inputs is unchanged and still puts a delay cell (104 ps at SS) on every converter input (open).
      - bench with the change (23 of 23), top clock tree run cts-4 (see the top's run record), the partition's converter budget (open)
+   * - G
+     - The far lanes' buses leave their bands above the partition row and reach their partitions through the row itself, where only M6 runs horizontally over the partitions and repeaters fit only in the 10 um channels. The top's first global route (run cts-4's database) overflowed by 53,035 units, 32,126 of them on M6, almost all over partitions 3 to 7 and in the channels between them, with 42% usage over the die. Found at the top's first global route.
+     - serious
+     - None yet. The bands, the partitions' converter and output pin columns, and where repeaters may stand in the partition row have to be planned together, and the change needs its own review. A trial with every band above the partition row is running as this row is written (see the top's run record).
+     - the top's global route (overflows), trial floorplan with the bands above the partition row

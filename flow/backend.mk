@@ -40,7 +40,9 @@ LAYER_ADJUSTMENT_dmx_top := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15
 export ROUTE_SIGNAL_LAYERS := M2-$(TOP_LAYER_$(LEVEL))
 export ROUTE_CLOCK_LAYERS := $(CLOCK_LAYERS_$(LEVEL))
 export ROUTE_LAYER_ADJUSTMENT := $(LAYER_ADJUSTMENT_$(LEVEL))
-export ROUTE_SETUP_MARGIN := 5
+# Routed setup came out 67 ps worse than at global route in run lane-6 (a BUFx2 placement buffer on
+# 50 fF slewed to 314 ps), so repair at global route aims well above zero.
+export ROUTE_SETUP_MARGIN := 40
 export ROUTE_HOLD_MARGIN := 10
 export ROUTE_WNS_LIMIT := 30
 export ROUTE_SLEW_MARGIN := 20

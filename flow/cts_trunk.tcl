@@ -20,10 +20,11 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
+# An instance and a net of one name make SPEF node names ambiguous, so the buffer takes a suffix.
 proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -74,8 +75,8 @@ dict for {partition pins} $partition_sinks {
   set x [[[lindex $pins 0] getBBox] xMin]
   set stages [list $source]
   for {set stage 0} {$stage < $::env(CTS_TRUNK_CHAIN_LENGTH)} {incr stage} {
-    set inst [odb::dbInst_create $trunk_block $chain_master ${trunk_name}_lane${lane}_delay$stage]
-    set net [odb::dbNet_create $trunk_block ${trunk_name}_lane${lane}_delay$stage]
+    set inst [odb::dbInst_create $trunk_block $chain_master ${trunk_name}_lane${lane}_stage${stage}_buffer]
+    set net [odb::dbNet_create $trunk_block ${trunk_name}_lane${lane}_stage$stage]
     $net setSigType CLOCK
     [$inst findITerm A] connect $source
     [$inst findITerm Y] connect $net

@@ -46,10 +46,6 @@ set congestion $::env(LEVEL_DIR)/reports/congestion.rpt
 file delete -force $congestion
 set overflow [catch {global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $congestion -allow_congestion -verbose} message]
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -width $::env(PLACE_IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(LEVEL_DIR)/congestion.png
-gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 if {$overflow || ([file exists $congestion] && [file size $congestion] > 0)} {
   report_line $report "global route overflows after $::env(ROUTE_CONGESTION_ITERATIONS) congestion iterations $message"
   close $report

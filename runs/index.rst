@@ -129,4 +129,15 @@ Every run below was made on this machine from the commit that its record names, 
      - −
      - 67.7% with macros
 
-Records: lane.rst (the partition from first placement to the routed layout), top.rst (the top's first placement), bench.rst (the testbench and the sign-off function checks).
+   * - top-4
+     - dmx_top, partitions' test clock on the core_clk tree, trunk and one tree per pair of lanes (cts-4)
+     - clock tree, then global route (stopped, overflow 53,035 in a scratch route of the same database)
+     - −229.6
+     - −582,025
+     - −
+     - +3.4 (shift −27.7 before repair)
+     - 53,035
+     - −
+     - 67.8% with macros
+
+Records: lane.rst (the partition from first placement to the routed layout), top.rst (the top's placements, clock trees and first global route), bench.rst (the testbench and the sign-off function checks).

@@ -127,3 +127,73 @@ The floorplan check had failed keep-outs on the top's placed database, because t
     tns -928042.5 ps
 
 The improvement over top-1's −1,691 ps comes from the partition's model, which now carries its built clock tree.
+
+Clock trunk and test clocking (cts-4)
+-------------------------------------
+
+Run cts-4 replaced the builder's single tree with a designed trunk, and moved the partitions' test clock onto the core_clk tree (review row F). The top was placed again for it (top-4, placed WNS −797.5 ps fullrate on the partition's clock tree model).
+
+The trunk starts at the mux's output gate (OR3x4) in the south strip. Two BUFx16f stand a quarter of the die to either side of it and one under the middle channel of each pair of lanes, and from each of those a BUFx16f riser stands at the top of that channel. The builder then made four trees, one above each riser, for 3,239 to 3,552 register sinks each. The SRAMs and the two forwarded clock gates were hung at the leaf level of those trees, and each partition on a chain of seven BUFx4 from its pair's strip buffer, its scan_clk pin four stages before the end. A first trial on run top-3's placement, with the partitions tapped from the trees four levels above the leaves, put their pins at 412 to 463 ps, about 100 ps late, because the tap's wire runs back down 110 um to the partitions' south edges. The chain replaced it. The same trial showed the forwarded clock gates on a macro tree of their own at 304 to 307 ps, about 130 ps ahead of the registers, which is why they are now tapped at the leaves.
+
+Latency from the mux output at SS on placement parasitics, from a scratch measurement on the tree stage's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - SS
+     - FF
+   * - top registers, band and SRAM channels
+     - 13,500
+     - 405.7 to 492.5 ps (mean about 439)
+     - 296.8 to 371.3 ps
+   * - SRAM clock pins
+     - 32
+     - 430.0 to 513.7 ps
+     - 310.8 to 382.9 ps
+   * - forwarded clock gates
+     - 2
+     - 418.2 to 433.8 ps
+     - 303.8 to 311.6 ps
+   * - partitions' core_clk pins
+     - 8
+     - 321.1 to 324.4 ps
+     - 214.1 to 217.1 ps
+   * - partitions' scan_clk pins
+     - 8
+     - 214.6 to 217.9 ps
+     - 149.8 to 152.8 ps
+
+The partitions add their own 125 to 168 ps, so the partitions' registers land within the top's spread. The shift-mode hold repair, which ran out of buffers on cts-3 at −510 ps, started from −27.7 ps on 43 endpoints and needed 46 buffers::
+
+    shift hold wns before -27.7 ps
+    [INFO RSZ-0032] Inserted 46 hold buffers.
+    shift hold wns after 10.0 ps
+
+After the tree's repairs the fullrate setup WNS was −229.6 ps at SS and −198.1 ps at FF, hold +21.0 ps at SS and +3.4 ps at FF (cts.rpt). The worst setup paths are the converter inputs, from −50 ps on lane 0 and −101 ps on lane 3 to −229.6 ps on lane 7 (review row E), and lane 0's outputs at the east edge (−179.2 ps)::
+
+    u_lane0/cvt_data[247] (dmx_lane)      350.38  400.85  -50.47 (VIOLATED)
+    u_lane3/cvt_data[34] (dmx_lane)       489.42  590.66 -101.24 (VIOLATED)
+    u_lane6/cvt_data[46] (dmx_lane)       645.68  828.93 -183.25 (VIOLATED)
+    out_data0[239] (output)              1001.35 1180.56 -179.21 (VIOLATED)
+
+Every converter path here still carries the partition's 104 ps delay cell from its own shift-mode hold repair (the partition's model from its clock tree stage on the lane-5 constraints). The partition's run lane-6 takes the converter's minimum shift input delay from this tree (40 ps, against the 50 ps lead measured above) and gives the top 100 ps of the converter window instead of 25 ps.
+
+First global route of the top (top-4)
+-------------------------------------
+
+The flow's global route of run cts-4's database did not end. After five congestion iterations the router took the non-default rule off one clock net and started five more, and it had done so twice, for about 50 minutes, when the run was stopped. The figures below come from a scratch global route of the same database with the 29 non-default rules taken off beforehand and two congestion iterations, M2 to M7, adjustments of 0.25 on M2 to M5 and 0.15 on M6 and M7::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2052815        698492           34.03%             3 /  0 / 6496
+    M3             2638689       1424560           53.99%             0 /  5 / 2204
+    M4             2039764        772881           37.89%             5 /  0 / 8916
+    M5             2696481       1561317           57.90%             1 /  6 / 1657
+    M6             3092661       1292041           41.78%             6 /  1 / 32126
+    M7             3733514       1082643           29.00%             1 /  6 / 1636
+    Total         16253924       6831934           42.03%            16 / 18 / 53035
+
+Usage over the whole die is 42%, so the overflow is local. Of the overflowing gcells listed in the congestion report, 12,630 units of horizontal overflow lie over the partition row (y 10.8 to 121 um), 9,500 of them over partitions 3 to 6, where only M6 runs horizontally, and 4,975 units of vertical overflow lie in the same row, most in the channels between partitions 3 to 7. The band and the SRAM field together hold under 1,000. The nets named in the overflowing gcells over partition 5 are the repeated lane buses (u_lane4's out_data and u_lane6's cvt_data among them). The far lanes' buses enter and leave in bands above the partition row, but their repeaters can stand only in the 10 um channels and the strip once a bus is in the row, so the buses run east over the partitions on M6 and climb or descend through the channels next to their partitions. By a count of tracks (not measured), such a channel carries a lane's input and its western neighbour's output, about 515 wires, against about 480 vertical tracks on M3, M5 and M7 after the adjustments. A trial global route of run top-3's placement before its clock tree (five iterations) gave the same picture, 21,131 units in all and 11,304 on M6.
+
+No detailed route, ECO, GDS or sign-off run has been made at the top, and its IR drop is still not measured.

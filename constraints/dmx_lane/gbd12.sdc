@@ -18,7 +18,8 @@ set_case_analysis 0 [get_ports scan_in*]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# converter, west edge
+# converter, west edge. the top may deliver the words up to 100 ps later against lane_clk than at
+# its own pins, because the path from the pins to C0 is short.
 set converter [get_ports {cvt_data* cvt_valid}]
-set_input_delay -clock lane_clk -max [expr {0.4 * $lane_period + 25}] $converter
+set_input_delay -clock lane_clk -max [expr {0.4 * $lane_period + 100}] $converter
 set_input_delay -clock lane_clk -min 25 $converter

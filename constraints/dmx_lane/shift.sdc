@@ -13,11 +13,14 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# converter, west edge
+# converter, west edge. The top feeds the scan_clk pin four trunk stages ahead of the core_clk pin,
+# so the lane registers clock about 50 ps before the top's registers, which launch no earlier than
+# their mean arrival (run cts-4). 40 ps of that is taken here, so that no delay cell lands on the
+# converter's functional path to C0.
 set converter [get_ports {cvt_data* cvt_valid}]
 set edge [register_edge [get_fanout -from $converter -flat -endpoints_only] setup]
 set_input_delay {*}$lane {*}$edge -max 5500 $converter
-set_input_delay {*}$lane {*}$edge -min 0 $converter
+set_input_delay {*}$lane {*}$edge -min 40 $converter
 
 # scan inputs
 foreach chain {0 1 2 3 4 5 6 7} arrival $chain_arrivals {

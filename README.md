@@ -15,9 +15,10 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 | Power, dmx_lane, workload | | 20.5 mW | lane-5, sign-off |
 | Routing, DRC and LVS, dmx_lane | clean | 0 router violations, DRC passes (36 of 72 windows), LVS 7 of 7 (metal traced to the cells' pins) | lane-5, sign-off |
 | Clocks inside dmx_lane | | skew 23.9 ps, latency up to 168 ps, clock slew 29.7 ps | lane-5, sign-off |
-| Setup, fullrate, SS, dmx_top | 0 ps | −763.5 ps placed, −257 ps after a clock tree that did not converge | top-3, top-2 (cts-3) |
-| core_clk skew and insertion, flat | 100 ps, 595 ps | 312.5 ps, 560.5 ps (estimate before the top's routing) | flat clock check on cts-3 |
-| lane_clk skew and insertion, flat | 80 ps, 350 ps | 21 to 42 ps, 196 to 570.6 ps; lanes 3 to 7 fail (estimate) | flat clock check on cts-3 |
+| Setup, fullrate, SS, dmx_top | 0 ps | −229.6 ps after the clock tree, on placement parasitics; −239.4 ps flat | top-4 (cts-4), flat check on cts-4 |
+| core_clk skew and insertion, flat | 100 ps, 595 ps | 125.1 ps, 510.9 ps at SS in fullrate (168.3 ps in shift, where the partitions' lane registers lead on purpose); estimate before the top's routing | flat clock check on cts-4 |
+| Shift-mode hold at the top before repair | | −27.7 ps on 43 endpoints, 46 buffers (−510 ps and out of buffers on cts-3) | top-4 (cts-4) |
+| lane_clk skew and insertion, flat | 80 ps, 350 ps | 16.6 to 37.8 ps, 192.2 to 567.4 ps; lanes 4 to 7 fail (estimate) | flat clock check on cts-4 |
 | Released bypass latency, pin to pin | at most 11 cycles | 10 | bench, test=workload |
 | Lane throughput | 19.2 GS/s | 19.201 | bench, test=workload |
 | Testbench in sign-off | every run passes | 15 of 15 items, 9 runs; gatesim 18 of 18 on both partition netlists | lane-5, sign-off |
@@ -62,10 +63,11 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
 - Partition slew: two placement buffers (BUFx10 on nets of 78 and 93 loads) leave 10 pins at SS and 57 at FF up to 15 ps over the 320 ps limit after the denser straps of lane-5. The ECO swaps flavours only and cannot resize a driver; the next run takes repair_design's slew margin before global routing from 10% to about 20%.
-- The top's clock tree does not converge (runs/top.rst, three runs): core_clk spreads over 409 to 644 ps at the top's own registers and macros, and shift-mode hold repair runs out of buffers. The top therefore has no global or detailed route, ECO, GDS or sign-off run beyond the early one, and its IR drop, DRC and LVS are not measured.
-- Review row E (serious, open): lane 7's converter data and clock cross about 740 um; its buffered clock alone reaches the partition 339 to 379 ps after the pin, so the 350 ps insertion limit cannot hold with matched delays. The capture point or the plan's lane clocking must change.
-- Review row F (serious, open): in shift mode the top's registers get scan_clk through the mux and the core tree and the partitions straight from the pin, so the partitions' scan inputs miss hold by up to 510 ps; inside the partition the shift budget of the converter inputs puts delay on the path to C0. The test clocking must change.
-- RTL freeze is not declared, because rows E and F may change the RTL.
+- The top's global route overflows (review row G): 53,035 units, 32,126 on M6, almost all over partitions 3 to 7 and in the channels between them, where the far lanes' buses reach their partitions. The flow's own global route did not end and was stopped. The top therefore has no detailed route, ECO, GDS or sign-off run beyond the early one, and its IR drop, DRC and LVS are not measured.
+- The top's core_clk tree now converges (run cts-4, a designed trunk with one tree per pair of lanes): 125.1 ps of flat skew against the 100 ps limit at SS, an estimate before routing.
+- Review row E (serious, open): lane 7's converter data and clock cross about 740 um. On run cts-4 the lane clock insertion was 192.2 to 567.4 ps flat (lanes 4 to 7 over 350 ps) and the converter inputs missed setup by 50 ps on lane 0 to 229.6 ps on lane 7. The capture point or the plan's lane clocking must change.
+- Review row F (serious): the partitions' lane registers now shift on the core_clk tree, and the top's shift-mode hold before repair came to −27.7 ps (run cts-4). The partition's functional constraints still give its scan_clk pin a 10 ns clock, which clocks nothing in those modes.
+- RTL freeze is not declared, because rows E and G may still change the RTL (row F changed the top's RTL in this pass).
 - Mutants: two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release; five of the control draw (15 of 20).
 - The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The scan shift simulation covers the partition's chains only, and the IR feed pattern has no check of its own yet.
 - The plan's cell figures are off: the partition is 9% under 24,000 because the shift-add gain, not the skew shifter, dominates its size, and the top is 2.7 times the plan's 16,000 because of its 13,969 registers. The locked limits say 48,000 and 32,000 cells, twice the requirements' figures.
