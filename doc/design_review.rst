@@ -110,5 +110,5 @@ The plan was reviewed before design work by working concrete cases through it an
    * - G
      - The far lanes' buses leave their bands above the partition row and reach their partitions through the row itself, where only M6 runs horizontally over the partitions and repeaters fit only in the 10 um channels. The top's first global route (run cts-4's database) overflowed by 53,035 units, 32,126 of them on M6, almost all over partitions 3 to 7 and in the channels between them, with 42% usage over the die. Found at the top's first global route.
      - serious
-     - None yet. The bands, the partitions' converter and output pin columns, and where repeaters may stand in the partition row have to be planned together, and the change needs its own review. A trial with every band above the partition row is running as this row is written (see the top's run record).
-     - the top's global route (overflows), trial floorplan with the bands above the partition row
+     - None yet. The bands, the partitions' converter and output pin columns, and where repeaters may stand in the partition row have to be planned together, and the change needs its own review. A trial with every band above the partition row did not converge in global placement and is not pursued (see the top's run record).
+     - the top's global route on run cts-4 (overflows), trial placement with the bands above the partition row (did not converge)

@@ -196,4 +196,6 @@ The flow's global route of run cts-4's database did not end. After five congesti
 
 Usage over the whole die is 42%, so the overflow is local. Of the overflowing gcells listed in the congestion report, 12,630 units of horizontal overflow lie over the partition row (y 10.8 to 121 um), 9,500 of them over partitions 3 to 6, where only M6 runs horizontally, and 4,975 units of vertical overflow lie in the same row, most in the channels between partitions 3 to 7. The band and the SRAM field together hold under 1,000. The nets named in the overflowing gcells over partition 5 are the repeated lane buses (u_lane4's out_data and u_lane6's cvt_data among them). The far lanes' buses enter and leave in bands above the partition row, but their repeaters can stand only in the 10 um channels and the strip once a bus is in the row, so the buses run east over the partitions on M6 and climb or descend through the channels next to their partitions. By a count of tracks (not measured), such a channel carries a lane's input and its western neighbour's output, about 515 wires, against about 480 vertical tracks on M3, M5 and M7 after the adjustments. A trial global route of run top-3's placement before its clock tree (five iterations) gave the same picture, 21,131 units in all and 11,304 on M6.
 
+One alternative was tried at placement: every lane's west and east pins in eight bands above the partition row, so that no bus would cross the row lengthwise. Its global placement did not converge. Its routability stage ended at a weighted congestion of 1.22 against 1.14 for the floorplan as built, and after 5,900 iterations its overflow still swung between 0.67 and 0.72 with a half-perimeter wire length about seven times that of top-4 at the same iteration, so it was stopped before its clock tree. That variant is not pursued.
+
 No detailed route, ECO, GDS or sign-off run has been made at the top, and its IR drop is still not measured.

@@ -31,19 +31,20 @@ model = ["sim/fakeram7_256x256.sv"]
 [[timing.port]]
 name = "cvt_*"
 modes = ["fullrate"]
-input_ns = [0.025, 0.3583]
+input_ns = [0.025, 0.4333]
 against = "pin"
 
 [[timing.port]]
 name = "cvt_*"
 modes = ["gbd12"]
-input_ns = [0.025, 0.4694]
+input_ns = [0.025, 0.5444]
 against = "pin"
 
+# the top's trunk clocks the lane registers about 50 ps before the top's registers in shift mode
 [[timing.port]]
 name = "cvt_*"
 modes = ["shift"]
-input_pct = [0, 55]
+input_ns = [0.04, 5.5]
 
 [[timing.port]]
 name = ["dly_*", "ret_*", "sw_req", "sw_path"]
