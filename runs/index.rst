@@ -107,6 +107,17 @@ Every run below was made on this machine from the commit that its record names, 
      - 0
      - 0
      - 3,459 (58%)
+   * - lane-6
+     - dmx_lane, converter budgets from the top's tree, routing margins
+     - detailed route and ECO (no sign-off run)
+     - −28.4
+     - −1,570
+     - −
+     - +6.2
+     - 0
+     - 0
+     - −
+
    * - top-2
      - dmx_top, partition model from its clock tree stage
      - clock tree (three runs, none converged)

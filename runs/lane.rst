@@ -213,3 +213,34 @@ IR drop fell to 0.217% on VDD and 0.238% on VSS, inside the 0.5% share (ir faile
      - 23.9 ps (sign-off clock_skew_ns)
 
 .. image:: images/dmx_lane_route.png
+
+Converter budget and routing margin (lane-6)
+--------------------------------------------
+
+Run lane-6 placed the partition again on the new converter budgets (40 ps minimum in shift mode, taken from the top's tree of run cts-4, and 100 ps of the window for the top), with repair_design's slew margin at 20% before global routing and repair at global route aiming at 40 ps. The shift-mode hold repair then needed 279 buffers against 540, and no delay cell landed on the converter inputs; the converter's setup at C0 kept 0.9 ps after routing. But the run came out worse than lane-5 elsewhere, and no sign-off run was made on it::
+
+    after repair fullrate SS setup wns 2.3 tns 0.0 hold wns 29.1 ps
+    routed fullrate SS setup wns -62.5 tns -5519.0 hold wns 26.7 ps
+    after eco fullrate SS setup wns -28.4 tns -1569.7 hold wns 26.5 ps
+    _31533_/B                             320.00  467.39 -147.39 (VIOLATED)
+
+Repair at global route did not reach its 40 ps target (+2.3 ps), and detailed routing again lost about 65 ps, on paths from dly_sob and ret_sob through BUFx2 and BUFx6f placement buffers with fanouts of 9 to 65 to the release and merge registers. The slew limit is missed by far more than on lane-5, so the larger slew margin did not cure it on this placement. The next run has to size those placement buffers before global routing rather than rely on margins. The lane-5 layout, which the sign-off figures in the README come from, is no longer what make builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-5
+     - lane-6
+   * - setup after the ECO, fullrate SS
+     - +10.4 ps (sign-off)
+     - −28.4 ps (flow report)
+   * - worst slew
+     - 334.7 ps (sign-off, FF)
+     - 467.4 ps (flow report, SS)
+   * - shift hold buffers
+     - 540
+     - 279
+   * - converter slack at C0, fullrate SS
+     - +10.4 ps with 25 ps for the top
+     - +0.9 ps with 100 ps for the top

@@ -4,7 +4,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: not signed off.** The partition dmx_lane has been routed to GDS and through whole `signoff run`s. Its last run, lane-5, passed 24 checks, among them slack in all three modes, IR drop, clocks, routing, DRC, LVS, power, bench, gatesim, coverage and mutants, and failed only electrical, on ten pins at SS and 57 at FF up to 15 ps over the 320 ps slew limit. The top dmx_top is placed, but its clock tree does not converge, so it has no routing, GDS or sign-off run, and two faults of the plan (review rows E and F) stand in its way. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates.
+**Status: not signed off.** The partition dmx_lane has been routed to GDS and through whole `signoff run`s. Its last sign-off run, lane-5, passed 24 checks, among them slack in all three modes, IR drop, clocks, routing, DRC, LVS, power, bench, gatesim, coverage and mutants, and failed only electrical, on ten pins at SS and 57 at FF up to 15 ps over the 320 ps slew limit. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. Its newer run lane-6, on the converter budgets that the top's new clock tree allows, routed clean but missed setup by 28.4 ps and slew by 147 ps in the flow's own report, so the partition's figures below are lane-5's, whose layout make no longer builds. The top now has a converging clock tree (run cts-4), but its global route overflows over the partition row (review row G), so it has no detailed route, GDS or sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
