@@ -28,6 +28,7 @@
       "rtl/lib/dmx_clock_mux.sv",
       "rtl/lib/dmx_sram_64x256.sv",
       "rtl/lib/dmx_sram_256x256.sv",
+      "rtl/lib/dmx_test_clock_gate.sv",
       "rtl/top/*.sv",
       "rtl/dmx_top.sv",
       "model/*.sv",

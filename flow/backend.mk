@@ -25,8 +25,9 @@ export CTS_TRUNK_CHAIN_BUFFER := BUFx4_ASAP7_75t_SL
 export CTS_TRUNK_CHAIN_LENGTH := 7
 # In shift mode the partition's converter inputs have a zero-cycle hold check at C0, and its scan_clk
 # insertion exceeds its core_clk insertion by 35 to 55 ps, so its scan_clk pin leads by four stages.
-# Its lane registers clock nothing in the functional modes.
-export CTS_TRUNK_PIN_LEADS := scan_clk 4
+# The pin is fed through its test clock gate (an AND2x4, about 25 ps at SS, a little more than one
+# chain stage), which therefore hangs five stages before the chain's end.
+export CTS_TRUNK_PIN_LEADS := scan_clk 5
 endif
 
 # routing

@@ -5,6 +5,26 @@ if {$root_net eq "NULL"} {
   error "no net $trunk_name for the clock trunk"
 }
 
+# The partition pin that a sink feeds: its own, or the one that the gate it clocks drives alone
+# (the partitions' test clock gates). Empty for every other sink.
+proc trunk_partition_pin {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $::env(CTS_TRUNK_PARTITION)} {
+    return [list $inst [[$iterm getMTerm] getName]]
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $::env(CTS_TRUNK_PARTITION)} {
+      set load [lindex $loads 0]
+      return [list [$load getInst] [[$load getMTerm] getName]]
+    }
+  }
+  return {}
+}
+
 # sinks of the root, which is the clock mux's output gate
 set trunk_sinks {}
 set partition_sinks {}
@@ -12,9 +32,11 @@ foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
   }
+  set target [trunk_partition_pin $iterm]
   $iterm disconnect
-  if {[[[$iterm getInst] getMaster] getName] eq $::env(CTS_TRUNK_PARTITION)} {
-    dict lappend partition_sinks [$iterm getInst] $iterm
+  if {[llength $target] > 0} {
+    lassign $target partition pin_name
+    dict lappend partition_sinks $partition [list $iterm $pin_name]
   } else {
     lappend trunk_sinks $iterm
   }
@@ -66,13 +88,24 @@ foreach side {west east} first {0 2} {
 # The partitions' clock pins lie on their south edges, over the strip. Each partition is fed from
 # its pair's strip buffer through a chain of its own, so that its core_clk pin leads the top's
 # registers by about the partition's own insertion. A pin with a lead is taken that many stages
-# before the end of the chain.
+# before the end of the chain; for a pin behind a gate of its own, the gate is.
 set chain_master [[ord::get_db] findMaster $::env(CTS_TRUNK_CHAIN_BUFFER)]
 set chain_step [expr {2 * [$chain_master getWidth]}]
 dict for {partition pins} $partition_sinks {
   regexp {([0-9]+)$} [$partition getName] -> lane
   set source [lindex $strip_nets [expr {$lane / 2}]]
-  set x [[[lindex $pins 0] getBBox] xMin]
+  # the chain stands under the partition's own pins
+  set x ""
+  foreach entry $pins {
+    set iterm [lindex $entry 0]
+    if {[$iterm getInst] eq $partition} {
+      set x [[$iterm getBBox] xMin]
+      break
+    }
+  }
+  if {$x eq ""} {
+    error "[$partition getName] takes no trunk pin of its own"
+  }
   set stages [list $source]
   for {set stage 0} {$stage < $::env(CTS_TRUNK_CHAIN_LENGTH)} {incr stage} {
     set inst [odb::dbInst_create $trunk_block $chain_master ${trunk_name}_lane${lane}_stage${stage}_buffer]
@@ -85,9 +118,9 @@ dict for {partition pins} $partition_sinks {
     set source $net
     lappend stages $net
   }
-  foreach iterm $pins {
+  foreach entry $pins {
+    lassign $entry iterm pin_name
     set lead 0
-    set pin_name [[$iterm getMTerm] getName]
     if {[dict exists $::env(CTS_TRUNK_PIN_LEADS) $pin_name]} {
       set lead [dict get $::env(CTS_TRUNK_PIN_LEADS) $pin_name]
     }

@@ -268,7 +268,58 @@ module dmx_top (
   assign scan_out[79:64] = 16'h0000;
 
   // lane partitions. each partition's test clock is core_clk, which is scan_clk in test mode, so
-  // that its lane registers shift on the same tree as every other core register.
+  // that its lane registers shift on the same tree as every other core register. A static gate in
+  // front of each partition's scan_clk pin keeps the pin still outside test mode.
+  logic [7:0] lane_test_clk;
+
+  dmx_test_clock_gate u_lane_test_gate0 (
+    .clk      (core_clk),
+    .test_mode(test_mode),
+    .test_clk (lane_test_clk[0])
+  );
+
+  dmx_test_clock_gate u_lane_test_gate1 (
+    .clk      (core_clk),
+    .test_mode(test_mode),
+    .test_clk (lane_test_clk[1])
+  );
+
+  dmx_test_clock_gate u_lane_test_gate2 (
+    .clk      (core_clk),
+    .test_mode(test_mode),
+    .test_clk (lane_test_clk[2])
+  );
+
+  dmx_test_clock_gate u_lane_test_gate3 (
+    .clk      (core_clk),
+    .test_mode(test_mode),
+    .test_clk (lane_test_clk[3])
+  );
+
+  dmx_test_clock_gate u_lane_test_gate4 (
+    .clk      (core_clk),
+    .test_mode(test_mode),
+    .test_clk (lane_test_clk[4])
+  );
+
+  dmx_test_clock_gate u_lane_test_gate5 (
+    .clk      (core_clk),
+    .test_mode(test_mode),
+    .test_clk (lane_test_clk[5])
+  );
+
+  dmx_test_clock_gate u_lane_test_gate6 (
+    .clk      (core_clk),
+    .test_mode(test_mode),
+    .test_clk (lane_test_clk[6])
+  );
+
+  dmx_test_clock_gate u_lane_test_gate7 (
+    .clk      (core_clk),
+    .test_mode(test_mode),
+    .test_clk (lane_test_clk[7])
+  );
+
   dmx_lane u_lane0 (
     .lane_clk      (lane_clk0),
     .lane_rst_n    (lane_rst_n0),
@@ -299,7 +350,7 @@ module dmx_top (
     .ring_in_data  (ring_data[0]),
     .ring_out_valid(ring_valid[1]),
     .ring_out_data (ring_data[1]),
-    .scan_clk      (core_clk),
+    .scan_clk      (lane_test_clk[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:0]),
@@ -336,7 +387,7 @@ module dmx_top (
     .ring_in_data  (ring_data[1]),
     .ring_out_valid(ring_valid[2]),
     .ring_out_data (ring_data[2]),
-    .scan_clk      (core_clk),
+    .scan_clk      (lane_test_clk[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:8]),
@@ -373,7 +424,7 @@ module dmx_top (
     .ring_in_data  (ring_data[2]),
     .ring_out_valid(ring_valid[3]),
     .ring_out_data (ring_data[3]),
-    .scan_clk      (core_clk),
+    .scan_clk      (lane_test_clk[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:16]),
@@ -410,7 +461,7 @@ module dmx_top (
     .ring_in_data  (ring_data[3]),
     .ring_out_valid(ring_valid[4]),
     .ring_out_data (ring_data[4]),
-    .scan_clk      (core_clk),
+    .scan_clk      (lane_test_clk[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[31:24]),
@@ -447,7 +498,7 @@ module dmx_top (
     .ring_in_data  (ring_data[4]),
     .ring_out_valid(ring_valid[5]),
     .ring_out_data (ring_data[5]),
-    .scan_clk      (core_clk),
+    .scan_clk      (lane_test_clk[4]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[39:32]),
@@ -484,7 +535,7 @@ module dmx_top (
     .ring_in_data  (ring_data[5]),
     .ring_out_valid(ring_valid[6]),
     .ring_out_data (ring_data[6]),
-    .scan_clk      (core_clk),
+    .scan_clk      (lane_test_clk[5]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[47:40]),
@@ -521,7 +572,7 @@ module dmx_top (
     .ring_in_data  (ring_data[6]),
     .ring_out_valid(ring_valid[7]),
     .ring_out_data (ring_data[7]),
-    .scan_clk      (core_clk),
+    .scan_clk      (lane_test_clk[6]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[55:48]),
@@ -558,7 +609,7 @@ module dmx_top (
     .ring_in_data  (ring_data[7]),
     .ring_out_valid(ring_valid[8]),
     .ring_out_data (ring_data[8]),
-    .scan_clk      (core_clk),
+    .scan_clk      (lane_test_clk[7]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[63:56]),

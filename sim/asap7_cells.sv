@@ -57,3 +57,13 @@ module AND2x2_ASAP7_75t_R (
   assign Y = A & B;
 
 endmodule
+
+module AND2x4_ASAP7_75t_SL (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A & B;
+
+endmodule

@@ -34,10 +34,9 @@ source [file join [file dirname [info script]] common.sdc]
 # no receiver samples the scan outputs outside test
 set_false_path -to [get_ports scan_out*]
 
-# Each partition's test clock pin takes core_clk, which its lane clock select passes to the lane
-# registers only in test mode. With test_mode low the pin clocks nothing, but the partition's views
-# carry its converter, scan input and scan output arcs for shift mode, so it is held low here.
-set_case_analysis 0 [get_pins u_lane*/scan_clk]
+# Each partition's test clock pin takes core_clk through a static gate that test_mode opens, so
+# with test_mode held low above the pin is held low too, and the partition's shift-mode arcs
+# (converter, scan input and scan output against scan_clk) are not timed here.
 
 # converter, west edge
 foreach lane {0 1 2 3 4 5 6 7} {
