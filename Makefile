@@ -74,10 +74,11 @@ endef
 stage_settings = $(filter $(1)_%,$(.VARIABLES))
 
 ifeq ($(LEVEL),$(TOP))
-# the top is placed with the partition's abstract
+# The top is placed with the partition's abstract. The settings that only the top exports are
+# taken out of the partition's environment, where they would change its stamps and its clock tree.
 .PHONY: partition
 partition:
-	$(MAKE) LEVEL=$(PARTITION) abstract
+	env $(addprefix -u ,$(TOP_ONLY_SETTINGS)) $(MAKE) LEVEL=$(PARTITION) abstract
 scan_needs := partition
 place_needs := partition
 endif

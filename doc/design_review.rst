@@ -105,8 +105,8 @@ The plan was reviewed before design work by working concrete cases through it an
    * - F
      - Test clocking. In shift mode the top's registers take scan_clk through the clock mux and the whole core tree (about 600 ps), while each partition's lane domain takes it straight from the scan_clk pin, so the scan inputs of the partitions missed hold by up to 510 ps and repair ran out of buffers. Inside the partition, the shift budget of the converter inputs (no earlier than the mean scan_clk arrival) needed hold delay on the converter inputs, which lengthens the functional path to C0 that the converter window of row E relies on. Found at the second pass.
      - serious
-     - The top drives each partition's scan_clk pin from the core_clk tree, which carries scan_clk in test_mode, so every lane and core register shifts on one tree. The pin hangs on the partition's delay chain from the strip trunk four stages ahead of its core_clk pin, because the partition's scan_clk insertion is 35 to 55 ps longer and the converter inputs keep a zero-cycle hold check at C0 in shift mode. A second review of this change found that test_mode must change only while clk_rst_n is low (now in the interface), and that the partition's functional constraints still give the pin a 10 ns clock, which clocks nothing there. That clock is what the locked limits give scan_clk, and in run lane-8 the power check refused the workload, which runs the pin at core_clk's period (open, serious for sign-off). A test_mode clock gate in front of each partition's pin at the top, hung by the trunk where the pin hangs now, would keep the pin still outside test mode. The partition's converter shift budget now takes its 40 ps minimum from the top's tree, so no delay cell lands on the converter inputs (runs lane-6 and lane-8).
-     - bench with the change (23 of 23), top clock tree runs cts-4 and top-5 (see the top's run record), sign-off run lane-8 (power not judged)
+     - The top drives each partition's scan_clk pin from the core_clk tree, which carries scan_clk in test_mode, so every lane and core register shifts on one tree. The pin hangs on the partition's delay chain from the strip trunk four stages ahead of its core_clk pin, because the partition's scan_clk insertion is 35 to 55 ps longer and the converter inputs keep a zero-cycle hold check at C0 in shift mode. A second review of this change found that test_mode must change only while clk_rst_n is low (now in the interface), and that the partition's functional constraints still give the pin a 10 ns clock, which clocks nothing there. That clock is what the locked limits give scan_clk, and in run lane-8 the power check refused the workload, which ran the pin at core_clk's period. The top now puts a static AND gate, opened by test_mode, in front of each partition's pin (dmx_test_clock_gate; test_mode changes only while clk_rst_n holds core_clk low, and an integrated clock gate held open by case analysis would pass no edge in the flow's timing of shift mode). The trunk hangs each gate five stages before its chain's end, where the pin hung at four, to cover the gate's delay. The partition's converter shift budget takes its 40 ps minimum from the top's tree, so no delay cell lands on the converter inputs (runs lane-6 and lane-8). The shift-mode hold at the top with the gates has not been measured yet.
+     - bench with the gates (23 of 23), four-state reset and RTL rate-switch checks, sign-off run lane-9 (SIGNOFF PASS, power and IR judged), top clock tree runs cts-4 and top-5 before the gates
    * - G
      - The far lanes' buses leave their bands above the partition row and reach their partitions through the row itself, where only M6 runs horizontally over the partitions and repeaters fit only in the 10 um channels. The top's first global route (run cts-4's database) overflowed by 53,035 units, 32,126 of them on M6, almost all over partitions 3 to 7 and in the channels between them, with 42% usage over the die. Found at the top's first global route.
      - serious

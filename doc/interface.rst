@@ -375,7 +375,7 @@ Partition ports (dmx_lane)
      - south
      - chains 0 to 3 lane domain, 4 to 6 core domain, 7 ring domain
 
-The partition synchronizes its own three resets. In test_mode the partition's lane domain is clocked from its scan_clk pin through the lane clock test mux. The top drives that pin from the core_clk tree, which carries scan_clk in test_mode, so that the lane registers of every partition shift on the same tree as the core registers. The pin toggles at core_clk's rate in the functional modes, where the test mux does not pass it. With test_mode high and scan_en low every unit works as in the functional modes at scan_clk's rate, and the converter is expected to launch on scan_clk.
+The partition synchronizes its own three resets. In test_mode the partition's lane domain is clocked from its scan_clk pin through the lane clock test mux. The top drives that pin from the core_clk tree, which carries scan_clk in test_mode, so that the lane registers of every partition shift on the same tree as the core registers. A static AND gate at the top, opened by test_mode, holds the pin low in the functional modes. With test_mode high and scan_en low every unit works as in the functional modes at scan_clk's rate, and the converter is expected to launch on scan_clk.
 
 test_mode is changed only while clk_rst_n is held low. The lane clock test mux switches at once, while the clock mux goes on passing the old source for up to three of its falling edges, so a change with core_clk running would give the lane domains a short pulse.
 

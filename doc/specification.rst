@@ -200,6 +200,9 @@ Top units
    * - reset synchronizers
      - one per domain
      - asynchronous assertion, release after two edges
+   * - partition test clock gates
+     - one per lane
+     - static AND of core_clk and test_mode in front of each partition's scan_clk pin
 
 SRAM inputs are launched from falling-edge registers beside each macro, which gives the macros' 50 ps hold requirement half a period at every corner. The kit ships no model for fakeram7_64x256, so the project keeps one.
 
@@ -381,7 +384,7 @@ north_clk and east_clk are copies of core_clk tapped from the tree at its leaf l
 Lane clocks
 ~~~~~~~~~~~
 
-lane_clkN enters on the west edge in lane N's band and runs with its data to partition N. Inside the partition a static test mux (dmx_clock_select) replaces it with the partition's scan_clk pin while test_mode is high. The top drives that pin from the core_clk tree, which is scan_clk in test_mode, so every lane and core register shifts on one tree. Fed straight from the scan_clk pin, the partitions' lane registers were clocked about 600 ps before the top's registers, and their scan inputs missed hold by up to 510 ps (run cts-3). Lanes 4 to 7's clocks run 270 um or more along the die before they climb or descend to their partitions, so their insertion is checked at every clock tree (review row E).
+lane_clkN enters on the west edge in lane N's band and runs with its data to partition N. Inside the partition a static test mux (dmx_clock_select) replaces it with the partition's scan_clk pin while test_mode is high. The top drives that pin from the core_clk tree, which is scan_clk in test_mode, through a static AND gate that test_mode opens (dmx_test_clock_gate, one in front of each partition), so every lane and core register shifts on one tree and the pin is still in the functional modes. Fed straight from the scan_clk pin, the partitions' lane registers were clocked about 600 ps before the top's registers, and their scan inputs missed hold by up to 510 ps (run cts-3). Lanes 4 to 7's clocks run 270 um or more along the die before they climb or descend to their partitions, so their insertion is checked at every clock tree (review row E).
 
 Modes
 ~~~~~
@@ -459,7 +462,7 @@ Clock trees
      - 80 ps
      - 350 ps
 
-The core_clk tree is one tree, flat across the hierarchy, built once. It starts at the mux's output gate at the centre of the south strip. Two trunk buffers a quarter of the die to either side and one under the middle channel of each pair of lanes carry it along the strip. From each of those a riser climbs the channel between the pair's partitions to the band, and the tree builder makes one tree above each riser for the pair's registers. The SRAMs and the forwarded clocks' gates are then hung on buffers at that tree's leaf level. Each partition's pins lie on its south edge over the strip, and they hang on a chain of seven buffers from their pair's strip buffer, which places the core_clk pin about the partition's own insertion ahead of the top's registers. The scan_clk pin is taken four stages earlier, because the partition's insertion from it is 35 to 55 ps longer and the lead also serves the converter's shift hold check (see Port budgets). Tree delays and hold do not depend on the period, and every setup path has more time at gbd12 (278 ps on a full-cycle path, 139 ps on a half-cycle one), so the tree built for fullrate serves gbd12 with no mode-specific repair. The top balances its registers and macros against each partition's pin-to-register latency as given by the partition's timing model.
+The core_clk tree is one tree, flat across the hierarchy, built once. It starts at the mux's output gate at the centre of the south strip. Two trunk buffers a quarter of the die to either side and one under the middle channel of each pair of lanes carry it along the strip. From each of those a riser climbs the channel between the pair's partitions to the band, and the tree builder makes one tree above each riser for the pair's registers. The SRAMs and the forwarded clocks' gates are then hung on buffers at that tree's leaf level. Each partition's pins lie on its south edge over the strip, and they hang on a chain of seven buffers from their pair's strip buffer, which places the core_clk pin about the partition's own insertion ahead of the top's registers. The scan_clk pin's test clock gate is taken five stages earlier: the partition's insertion from the pin is 35 to 55 ps longer, which four stages cover, and the gate (an AND2x4, about 25 ps at SS) takes about one more. The lead also serves the converter's shift hold check (see Port budgets). Tree delays and hold do not depend on the period, and every setup path has more time at gbd12 (278 ps on a full-cycle path, 139 ps on a half-cycle one), so the tree built for fullrate serves gbd12 with no mode-specific repair. The top balances its registers and macros against each partition's pin-to-register latency as given by the partition's timing model.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -526,7 +529,7 @@ cvt_* is captured on the falling edge of lane_clk and has no top register. Let X
 
 Here 0.07 T is the half period less the converter's 40% and the 3% uncertainty, and 42 ps is the converter's 50 ps minimum less the 8 ps hold uncertainty. X may thus lie from t_setup − 58 ps to 458 ps − t_hold at fullrate, and from t_setup − 78 ps to 597 ps − t_hold at gbd12. The whole 350 ps of lane_clk insertion can therefore stand ahead of the data with hold intact. The top may deliver cvt_* to the partition's pins between 25 ps earlier and 100 ps later, relative to lane_clk, than at its own pins. The partition then sees an input window from 25 ps to 40% of the period plus 100 ps against its lane_clk pin, and covers the rest and its flop's setup with its clock insertion to C0, which exceeds its short data path to C0.
 
-In shift mode C0 still captures on the falling edge, so the converter inputs keep a zero-cycle hold check there. The top takes them no earlier than the mean arrival of core_clk at its registers, and it feeds each partition's scan_clk pin four trunk stages ahead of its core_clk pin (see Clock trees), so the partition's lane registers clock about 50 ps before that mean. The partition's shift constraints take 40 ps of it as the converter's minimum input delay. With no allowance at all, hold repair put a delay cell of 104 ps at SS on every converter input, in the functional path to C0 (run lane-5).
+In shift mode C0 still captures on the falling edge, so the converter inputs keep a zero-cycle hold check there. The top takes them no earlier than the mean arrival of core_clk at its registers, and it feeds each partition's scan_clk pin, through its test clock gate, about four trunk stages ahead of its core_clk pin (see Clock trees), so the partition's lane registers clock about 50 ps before that mean. The partition's shift constraints take 40 ps of it as the converter's minimum input delay. With no allowance at all, hold repair put a delay cell of 104 ps at SS on every converter input, in the functional path to C0 (run lane-5).
 
 Power
 -----

@@ -29,6 +29,8 @@ export CTS_TRUNK_CHAIN_LENGTH := 7
 # chain stage), which therefore hangs five stages before the chain's end.
 export CTS_TRUNK_PIN_LEADS := scan_clk 5
 endif
+TOP_ONLY_SETTINGS := CTS_TRUNK_SCRIPT CTS_TRUNK_NET CTS_TRUNK_BUFFER CTS_TRUNK_PARTITION CTS_TRUNK_CHAIN_BUFFER \
+  CTS_TRUNK_CHAIN_LENGTH CTS_TRUNK_PIN_LEADS
 
 # routing
 CLOCK_LAYERS_dmx_lane := M4-M5

@@ -20,7 +20,7 @@ proc place_at {inst x y orient} {
 }
 
 # sizes of the parts, taken from the masters
-set lane_master [[lindex [find_macros u_lane*] 0] getMaster]
+set lane_master [[lindex [find_macros u_lane?] 0] getMaster]
 set lane_width [micron [$lane_master getWidth]]
 set lane_height [micron [$lane_master getHeight]]
 set buffer_master [[lindex [find_macros u_buffers*.u_block_buffer.u_bank0.u_ram] 0] getMaster]
@@ -45,7 +45,7 @@ source $::env(TRACKS_SCRIPT)
 # Partitions in one row above the south strip, lane 0 at the west, all R0. They sit on a 0.432 um
 # grid, which is common to the sites and to the M1 to M5 tracks, so that their pins stay on track.
 set lane_y [snap [expr {$margin + $::env(FLOOR_STRIP)}] 2.16]
-foreach inst [find_macros u_lane*] {
+foreach inst [find_macros u_lane?] {
   regexp {u_lane([0-9]+)} [$inst getName] -> lane
   set x [snap [expr {$margin + $lane * $pitch + ($pitch - $lane_width) / 2}] 0.432]
   place_at $inst $x $lane_y R0
@@ -110,8 +110,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # pins face the part of partition 7's column above it. Every other bus owns one band above the row, a
 # lane's input and output sharing it, so no band carries two buses. Bands in the band between the row
 # and the SRAM field have M2, M4 and M6 for horizontal wires and are about half as tall as those over
-# the field, which have M6 alone. Lanes 4 and 3 take the lowest bands, because they are the lanes
-# whose converter and output paths can meet their budgets with a short climb.
+# the field, which have M6 alone. Lanes 4, 2 and 3 take the bands there, lowest first. With 4 and 3
+# in the two lowest, both lanes came down beside partition 4 together and global route overflowed
+# there; 4, 2, 3 overflowed by 2,579 units against 3,600 on the same placement inputs (scratch
+# global routes of run top-7's pin plans, before the clock tree).
 proc pin_span {inst pattern} {
   set low 1e9
   set high -1e9
@@ -129,7 +131,7 @@ proc pin_span {inst pattern} {
 }
 set row_top [expr {$lane_y + $lane_height}]
 set row_band_top [expr {$lane_y + $::env(FLOOR_ROW_BAND) * $lane_height}]
-set gap_bands {4 3 2}
+set gap_bands {4 2 3}
 set field_bands {5 1 6 7}
 set gap_band [expr {($field_y - $row_top) / [llength $gap_bands]}]
 set field_band [expr {($core_top - $field_y) / [llength $field_bands]}]

@@ -137,6 +137,16 @@ Every run below was made on this machine from the commit that its record names, 
      - 0
      - 0
      - 3,503
+   * - lane-9
+     - dmx_lane, lane-8's layout rebuilt from a clean build, top with the partitions' test clock gates
+     - sign-off, SIGNOFF PASS (26 passed)
+     - +3.5
+     - 0
+     - +22.8
+     - +6.1
+     - 0
+     - 0
+     - 3,503
 
    * - top-2
      - dmx_top, partition model from its clock tree stage

@@ -303,3 +303,15 @@ Power and IR drop were not judged. The top drives each partition's scan_clk pin 
      - 24, failed power and ir
 
 The sign-off figures are in runs/signoff.csv. The bench took 46 s in that run against the 40 s of the requirements, with the top's placement running beside it.
+
+Sign-off pass (lane-9)
+----------------------
+
+Run lane-9 is the partition built again from a clean build directory at commit ed5338f (its inputs are those of lane-8; only a new top-level file joined the library list, which gave the same netlist) and signed off with ``signoff run signoff/dmx_lane.toml --record``. The top now gates each partition's scan_clk pin with test_mode (review row F), so in the workload the pin stands still and the power check judged the partition at its locked periods. The two pending rows of lane-8 (power and ir) were taken out once the first run reported that nothing failed under them, and the run was repeated::
+
+    fullrate SS setup wns 12.5 tns 0.0 hold wns 27.2 ps        (final.rpt)
+    power: 20.63 mW on the run test=workload, mode fullrate, corner TT
+    ir: drop/VDD 0.23571 % (at most 0.5), drop/VSS 0.21014 %
+    SIGNOFF PASS dmx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup +3.5 ps (fullrate, FF) and hold +6.1 ps (shift, SS) are lane-8's figures, since the layout is the same. The bench's simulations took 23.2 s in all. The routed partition, from synthesis to GDS, took about 22 minutes on this machine in this session. The sign-off figures are in runs/signoff.csv.

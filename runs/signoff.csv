@@ -10,6 +10,7 @@ dmx_lane,exceptions,20
 dmx_lane,hold_slack_ns,0.006053
 dmx_lane,max_delays_ns,11.9444
 dmx_lane,period_ns,0.8333
+dmx_lane,power_mw,20.6259
 dmx_lane,setup_slack_ns,0.003462
 dmx_lane,synth_cells,21769
 dmx_lane,timed_endpoints,26471

@@ -4,16 +4,17 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: not signed off.** The partition dmx_lane has been routed to GDS and through whole `signoff run`s. Its last run, lane-8, passed 24 checks, among them slack in all three modes (+3.5 ps setup, +6.1 ps hold), electrical (no slew miss since the flow limits fanout to 24), clocks, routing, DRC, LVS, bench, gatesim, coverage and mutants. It failed power and ir, which were not judged, because the top drives the partition's scan_clk pin from core_clk in every mode and the workload therefore runs that pin faster than the locked 10 ns (see Open). The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. The top has a new pin plan that takes the lane buses out of the partition row (review row G), placed and routed globally in run top-6 with 2,861 units of overflow left, most of it around partition 4, so it has no detailed route, GDS or sign-off run.
+**Status: the partition is signed off, the top is not.** The partition dmx_lane has been routed to GDS, and its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable), with slack in all three modes (+3.5 ps setup, +6.1 ps hold), power (20.63 mW) and IR drop (0.236%) among them. Its power and IR drop could be judged once the top gated each partition's scan_clk pin with test_mode (review row F). The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. The top has a new pin plan that takes the lane buses out of the partition row (review row G), placed and routed globally in run top-6 with 2,861 units of overflow left, most of it around partition 4, so it has no detailed route, GDS or sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, all modes, SS, 5% OCV, dmx_lane | 0 ps | +3.5 ps (fullrate, the worst mode) after the ECO | lane-8, sign-off |
-| Hold, all modes and corners, dmx_lane | 0 ps | +6.1 ps | lane-8, sign-off |
-| Slew, capacitance and fanout, dmx_lane | Liberty and SDC limits, 320 ps slew | passes (323.9 ps at SS and 334.7 ps at FF on lane-5, before the fanout limit) | lane-8, sign-off |
-| Static IR drop, dmx_lane | 0.5% | not judged on lane-8 (workload's scan_clk period); 0.217% VDD, 0.238% VSS on lane-5 | lane-5, sign-off |
-| Power, dmx_lane, workload | | not judged on lane-8; 20.5 mW on lane-5 | lane-5, sign-off |
-| Routing, DRC and LVS, dmx_lane | clean | 0 router violations, DRC and LVS pass (metal traced to the cells' pins) | lane-8, sign-off |
+| Sign-off, dmx_lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | lane-9, sign-off |
+| Setup, all modes, SS, 5% OCV, dmx_lane | 0 ps | +3.5 ps (fullrate, the worst mode) after the ECO | lane-9, sign-off |
+| Hold, all modes and corners, dmx_lane | 0 ps | +6.1 ps | lane-9, sign-off |
+| Slew, capacitance and fanout, dmx_lane | Liberty and SDC limits, 320 ps slew | passes | lane-9, sign-off |
+| Static IR drop, dmx_lane | 0.5% | 0.236% VDD, 0.210% VSS | lane-9, sign-off |
+| Power, dmx_lane, workload | | 20.63 mW (TT, fullrate) | lane-9, sign-off |
+| Routing, DRC and LVS, dmx_lane | clean | 0 router violations, DRC and LVS pass (metal traced to the cells' pins) | lane-9, sign-off |
 | Clocks inside dmx_lane | | skew 23.9 ps, latency up to 168 ps, clock slew 29.7 ps | lane-5, sign-off |
 | Setup, fullrate, SS, dmx_top | 0 ps | −229.6 ps after the clock tree, on placement parasitics; −239.4 ps flat | top-4 (cts-4), flat check on cts-4 |
 | Setup, fullrate, SS, dmx_top, new pin plan | 0 ps | −173.0 ps after the clock tree, on placement parasitics | top-5 |
@@ -23,7 +24,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 | lane_clk skew and insertion, flat | 80 ps, 350 ps | 16.6 to 37.8 ps, 192.2 to 567.4 ps; lanes 4 to 7 fail (estimate) | flat clock check on cts-4 |
 | Released bypass latency, pin to pin | at most 11 cycles | 10 | bench, test=workload |
 | Lane throughput | 19.2 GS/s | 19.201 | bench, test=workload |
-| Testbench in sign-off | every run passes, 40 s in all | 15 of 15 items, 9 runs, 46 s with the top's placement running beside it (fails the time); gatesim 18 of 18 on both partition netlists | lane-8, sign-off |
+| Testbench in sign-off | every run passes, 40 s in all | 15 of 15 items, 9 runs, 23.2 s; gatesim 18 of 18 on both partition netlists (46 s in lane-8 with the top's placement beside it) | lane-9, sign-off |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20 | bench-5 |
 | Coverage | 90% of lines and branches | top 97.9% and 98.1%, partition 99.1% and 98.5% | bench-4 |
 | Partition utilization | 62% | 61.2% with the repair allowance, 55.7% placed, 58.1% routed | lane-5 |
@@ -64,11 +65,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- Partition power and IR drop (signoff/pending): the top drives each partition's scan_clk pin from core_clk in every mode (review row F), so the workload runs that pin at 0.8333 ns against the locked 10 ns, and run lane-8's power and ir checks could not judge it. The fix is a test_mode clock gate in front of each partition's scan_clk pin at the top, which the top's trunk must hang where the pin hangs now. It changes the top's RTL and tree, and was not made in this pass.
 - The top's lane buses now leave the partition row (review row G, specification Pins and Routing). A separate review of the change found seven faults, of which the pin overlap and the band order were fixed in the floorplan script and the figures restated. On the new pins the flow's global route ended at 2,861 units of overflow (run top-6, 53,035 before), most of it where lanes 3 and 4 come down together around partition 4 (runs/top.rst). The top has no detailed route, ECO, GDS or sign-off run beyond the early one, and its IR drop, DRC and LVS are not measured.
 - Review row E (serious, open): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die, which the converter window, the 350 ps lane clock insertion limit and the top's 37% output share do not allow at the estimated wire delays. The band order gives lanes 3 and 4, which can meet them, the shortest climbs.
 - The top's core_clk tree from run cts-4 measured 125.1 ps of flat skew against 100 ps, an estimate before routing. It has not been measured flat on run top-5.
-- The testbench took 46 s in sign-off run lane-8 with the top's placement running beside it, against the 40 s of the requirements.
 - RTL freeze is not declared, because rows E and F still call for changes at the top.
 - Mutants: two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release; five of the control draw (15 of 20).
 - The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The scan shift simulation covers the partition's chains only, and the IR feed pattern has no check of its own yet.
