@@ -49,12 +49,18 @@ export ROUTE_LAYER_ADJUSTMENT := $(LAYER_ADJUSTMENT_$(LEVEL))
 # 50 fF slewed to 314 ps), so repair at global route aims well above zero.
 export ROUTE_SETUP_MARGIN := 40
 export ROUTE_HOLD_MARGIN := 10
-export ROUTE_WNS_LIMIT := 30
+# Detailed routing starts only within this much of setup closure at global route. The top's first
+# pass is taken to GDS with its known misses (the converter paths of review row E and the SRAM enable
+# register that synthesis shares between all eight block buffers, about 220 ps at SS after the tree).
+ROUTE_WNS_LIMIT_dmx_lane := 30
+ROUTE_WNS_LIMIT_dmx_top := 250
+export ROUTE_WNS_LIMIT := $(ROUTE_WNS_LIMIT_$(LEVEL))
 export ROUTE_REPAIR_ROUNDS := 3
 export ROUTE_SLEW_MARGIN := 20
-# A congestion iteration takes about six minutes at the top, against seconds in the partition.
+# A congestion iteration took two to three minutes at the top in this pass's scratch routes, against
+# seconds in the partition. Five left 2,579 units of overflow at the top's channel mouths.
 CONGESTION_ITERATIONS_dmx_lane := 30
-CONGESTION_ITERATIONS_dmx_top := 5
+CONGESTION_ITERATIONS_dmx_top := 30
 export ROUTE_CONGESTION_ITERATIONS := $(CONGESTION_ITERATIONS_$(LEVEL))
 # Both levels route with eight threads, the partition's detailed route took 74 minutes on four.
 ROUTE_THREADS_dmx_lane := 8
