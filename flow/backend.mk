@@ -84,7 +84,7 @@ LAYOUT_GDS_dmx_top := $(CELL_GDS) build/$(PARTITION)/final.gds
 # The kit's fakeram macros have no layout, so the top's GDS holds them as empty cells.
 export GDS_ALLOW_EMPTY := fakeram7_.*
 
-BACKEND_STAGES := cts route eco finish
+BACKEND_STAGES := cts grt route eco finish
 .PHONY: $(BACKEND_STAGES)
 
 ifeq ($(LEVEL),)
@@ -100,8 +100,11 @@ LANE_SDC := $(wildcard $(SDC_DIR)/$(LEVEL)/*.sdc)
 $(STAMPS)/cts.md5: $(D)/5_place.odb FORCE
 	$(call stamp,$(D)/5_place.odb $(LANE_SDC) flow/cts.tcl flow/hold_shift.tcl flow/load.tcl $(CTS_TRUNK_SCRIPT),$(call stage_settings,CTS) $(BACKEND_SETTINGS))
 
-$(STAMPS)/route.md5: $(D)/6_cts.odb FORCE
-	$(call stamp,$(D)/6_cts.odb $(LANE_SDC) flow/route.tcl flow/load.tcl,$(call stage_settings,ROUTE) $(BACKEND_SETTINGS))
+$(STAMPS)/grt.md5: $(D)/6_cts.odb FORCE
+	$(call stamp,$(D)/6_cts.odb $(LANE_SDC) flow/global_route.tcl flow/load.tcl,$(call stage_settings,ROUTE) $(BACKEND_SETTINGS))
+
+$(STAMPS)/route.md5: $(D)/7_grt.odb FORCE
+	$(call stamp,$(D)/7_grt.odb $(D)/reports/grt_wns.txt flow/detail_route.tcl flow/load.tcl,$(call stage_settings,ROUTE) ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS)
 
 $(STAMPS)/eco.md5: $(D)/7_route.odb FORCE
 	$(call stamp,$(D)/7_route.odb $(LANE_SDC) flow/eco.tcl flow/extract.tcl flow/load.tcl,$(call stage_settings,ECO) $(BACKEND_SETTINGS) RCX_RULES)
@@ -113,8 +116,13 @@ $(D)/6_cts.odb: $(STAMPS)/cts.md5
 	openroad -no_init -exit flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 	HOLD_SHIFT_FROM=6_1_tree HOLD_SHIFT_TO=6_cts openroad -no_init -exit flow/hold_shift.tcl 2>&1 | tee $(LOGS)/6_cts_shift.log
 
+# Global and detailed routing are stages of their own, so that a session can start detailed routing
+# from the saved global route: at the top it takes hours.
+$(D)/7_grt.odb: $(STAMPS)/grt.md5
+	openroad -no_init -exit flow/global_route.tcl 2>&1 | tee $(LOGS)/7_grt.log
+
 $(D)/7_route.odb: $(STAMPS)/route.md5
-	openroad -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+	openroad -no_init -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
 # Shift-mode hold swaps can slow a cell that also carries a functional path, so the functional
 # setup round comes last.
@@ -144,6 +152,7 @@ $(FINAL_VIEWS) &: $(STAMPS)/finish.md5
 	@! grep -v "DEF UNITS does not match reader DBU\|Matches GDS_ALLOW_EMPTY" $(LOGS)/9_stream.log | grep -i "warning\|error"
 
 cts: $(D)/6_cts.odb
+grt: $(D)/7_grt.odb
 route: $(D)/7_route.odb
 eco: $(D)/8_eco.odb
 finish: $(D)/final.gds

@@ -26,6 +26,14 @@ foreach module $::env(SCAN_EXCLUDE_MODULES) {
   setattr -set dmx_scan_exclude 1 "$module/t:*dff*" "$module\$*/t:*dff*"
 }
 
+# Registers of these modules are kept one to an instance. Flat synthesis otherwise merges equal
+# registers of different instances: the eight block buffers' SRAM enable registers, which depend on
+# the core reset alone, became one falling-edge register driving all 16 block buffer SRAMs across the
+# die, the top's worst path after the clock tree (run top-7, -220 ps at SS).
+foreach module $::env(SYNTH_UNSHARED_MODULES) {
+  setattr -set keep 1 "$module/t:*dff*" "$module\$*/t:*dff*"
+}
+
 # generic synthesis
 synth -top $design -flatten -noabc
 opt -purge

@@ -267,3 +267,40 @@ Of the 2,854 units listed in the congestion report, 1,404 lie horizontally over 
      - +8.3 ps
 
 The next change is to spread the descents of lanes 3 and 4 so that they no longer share the channels around partition 4, for example by giving the lowest band to lane 4 and the next one to lane 2, or by starting them from opposite ends of their bands. No detailed route, ECO, GDS, flat check or sign-off run was made at the top.
+
+Band order, test clock gates and a shared SRAM enable (top-7)
+-------------------------------------------------------------
+
+Run top-7 is the top at commit edc404b: each partition's scan_clk pin behind its test clock gate (review row F), the bands between the row and the SRAM field given to lanes 4, 2 and 3 from the bottom, and the partition's routed views of run lane-9.
+
+Two scratch global routes chose the band order. Both started from the same placement inputs (the partition's views from its placement stage, which is enough for routing but not for timing), with the flow's layer settings and five congestion iterations and no clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bands, bottom first
+     - Overflow
+     - Over partitions 3 to 5, horizontal
+     - Channel between partitions 3 and 4, vertical
+   * - 4, 3, 2 (top-6's order)
+     - 3,600
+     - 1,452
+     - 313
+   * - 4, 2, 3
+     - 2,579
+     - 1,084
+     - 358
+
+The overflow lies at the channel mouths: in the top 20 um of the row, within about 10 um of the partitions' edges, and in the channels' top gcells. Tracing the nets in the congested gcells back to ports and partition pins showed that they are not only the two buses that end beside each channel. Lanes 5 and 6's converter buses and lanes 1 to 3's output buses also pass down or up the channel between partitions 3 and 4 and run along the row on M6 over the partitions, a path of the same length as their own bands for the router. A third scratch route blocked M7 over each partition's interior and M6 above lane 0's output band (4 um left free at each edge), to keep those buses in their bands. It overflowed by 36,886 units (51,418 with the old order), mostly in the blocked gcells themselves: each channel with its 4 um margins could not take the two buses that end there. So the row stays open to the router, and the flow's route now runs 30 congestion iterations at the top instead of five.
+
+After the clock tree, fullrate setup was −220.3 ps at SS and −95.0 ps at FF, hold +19.9 ps at SS and +10.0 ps at FF on placement parasitics (cts.rpt). Shift-mode hold started at −18.8 ps and closed at +9.9 ps. Each test clock gate hangs on its partition's chain at the second stage, five before the end, as intended. The worst paths by clock::
+
+    core_clk   -220.3   u_buffers0.u_block_buffer.bank_enable (falling edge) to u_buffers7.u_block_buffer.u_bank1.u_ram/ce_in
+    lane_clk5   -41.1   converter input to u_lane5
+    lane_clk6   -85.0
+    lane_clk7  -131.4
+    lanes 0 to 4: +8.7 to +96.5
+
+The core_clk miss is a synthesis artefact: each block buffer's SRAM enable register depends on the core reset alone, so flat synthesis merged the eight into one falling-edge register in u_buffers0, which drives all 16 block buffer SRAMs across the die in half a cycle. Synthesis now keeps the block buffer's registers one to an instance (flow/synth.tcl, SYNTH_UNSHARED_MODULES), which adds exactly the 7 registers (13,976 flops against 13,969). The converter misses of lanes 5 to 7 are review row E.
+
+The flow's global route ran at 30 iterations for 36 minutes and was stopped at its 13th, with no figure yet, so that the cores could take the netlist with the unshared enable (top-8). No detailed route, ECO, GDS or sign-off run was made at the top.

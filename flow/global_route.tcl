@@ -81,25 +81,9 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
 }
 write_checkpoint 7_grt
 
-# Detailed routing takes most of the run, so it starts only on timing near closure.
-set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
-if {$worst < -$::env(ROUTE_WNS_LIMIT)} {
-  close $report
-  error "setup misses by [format %.1f [expr {-$worst}]] ps at global route, over $::env(ROUTE_WNS_LIMIT) ps"
-}
-
-# detailed route
-set drc_file $::env(LEVEL_DIR)/reports/route_drc.rpt
-detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
-set markers 0
-if {[file exists $drc_file]} {
-  set handle [open $drc_file]
-  set markers [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-}
-report_line $report "detailed route violations: $markers"
+# Detailed routing takes most of the run and starts only on timing near closure: the worst setup
+# slack at global route is left for the next stage, which checks it before it starts.
+set handle [open $::env(LEVEL_DIR)/reports/grt_wns.txt w]
+puts $handle [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+close $handle
 close $report
-report_design_area
-
-save_image -width 400 $::env(LEVEL_DIR)/route.png
-write_checkpoint 7_route
