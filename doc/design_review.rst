@@ -100,8 +100,8 @@ The plan was reviewed before design work by working concrete cases through it an
    * - E
      - The far lanes' converter data crosses the die from the west edge to its partition. Lane 7's reaches the partition about 951 ps after the lane clock edge at the pin (333 ps of input budget and 618 ps over about 740 um), too late for a falling-edge capture even with the whole 350 ps of lane clock insertion. Found at the top's first placement.
      - serious
-     - None that meets every limit. Whatever the band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Scaled from the flat clock check on cts-4 (about 0.53 ps of lane clock insertion per micron), the 350 ps insertion limit allows about 345 um, and the top's output share of 308 ps covers about 330 um. The new pin plan of row G gives lanes 4 and 3 the lowest bands, so they are the lanes whose limits can still be met (lane 4 about 343 um and 349 ps, an estimate), and it cuts lane 7's converter path from about 740 to about 550 um. Moving the capture point or the output register out of the partitions changes the plan and its latency budget, and is not proposed.
-     - top placement run top-1, clock tree runs cts-1 to cts-4 (all miss, lane 7 by 229.6 ps on cts-4), flat clock check on cts-4 (lane clock insertion 192.2 to 567.4 ps, lanes 4 to 7 fail, an estimate before routing), length estimates of the review of row G's change
+     - None that meets every limit. Whatever the band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Scaled from the flat clock check on cts-4 (about 0.53 ps of lane clock insertion per micron), the 350 ps insertion limit allows about 345 um, and the top's output share of 308 ps covers about 330 um. The new pin plan of row G gave lanes 4 and 3 the lowest bands, as the lanes whose limits can still be met (lane 4 about 343 um and 349 ps, an estimate), and it cuts lane 7's converter path from about 740 to about 550 um. For routing, the bands between the row and the field now go to lanes 4, 2 and 3 from the bottom (row G); after the tree of run top-8 lanes 0 to 4's converter paths meet setup (+2.1 ps on lane 3, +6.6 ps on lane 4, placement parasitics), while lanes 5 to 7 miss by 27.1, 90.8 and 148.2 ps and lanes 0 and 1's outputs by 148.2 ps. Moving the capture point or the output register out of the partitions changes the plan and its latency budget, and is not proposed.
+     - top placement run top-1, clock tree runs cts-1 to cts-4 (all miss, lane 7 by 229.6 ps on cts-4) and top-8 (lane 7 by 148.2 ps), flat clock check on cts-4 (lane clock insertion 192.2 to 567.4 ps, lanes 4 to 7 fail, an estimate before routing), length estimates of the review of row G's change
    * - F
      - Test clocking. In shift mode the top's registers take scan_clk through the clock mux and the whole core tree (about 600 ps), while each partition's lane domain takes it straight from the scan_clk pin, so the scan inputs of the partitions missed hold by up to 510 ps and repair ran out of buffers. Inside the partition, the shift budget of the converter inputs (no earlier than the mean scan_clk arrival) needed hold delay on the converter inputs, which lengthens the functional path to C0 that the converter window of row E relies on. Found at the second pass.
      - serious
@@ -110,5 +110,5 @@ The plan was reviewed before design work by working concrete cases through it an
    * - G
      - The far lanes' buses leave their bands above the partition row and reach their partitions through the row itself, where only M6 runs horizontally over the partitions and repeaters fit only in the 10 um channels. The top's first global route (run cts-4's database) overflowed by 53,035 units, 32,126 of them on M6, almost all over partitions 3 to 7 and in the channels between them, with 42% usage over the die. Found at the top's first global route.
      - serious
-     - Every bus but lane 0's output now has its band above the row, lane 0's converter pins face partition 0 and lane 7's output pins face partition 7, so the row carries one long bus and the stubs to the partitions' pins (specification, Pins and Routing). The top's M6 straps are 10.8 um apart instead of 5.4, its global-route adjustments are 0.05 on M6 and M7, and its clock nets route without the non-default rule, which the router dropped one net at a time without ending. A separate review of the change found seven faults. Lane 7's output pins overlapped lane 0's output band, and the first band order gave the lowest bands to lanes whose budgets fail from any band while lanes 3 and 4, which can meet theirs, climbed furthest (both fixed). The pin densities and the IR terms for the wider M6 pitch were restated. The cut along the top of the row, about 517 wires per channel against about 505 tracks, is the remaining risk, and the plan stands only on a global route of the new pins. Squeezing the partitions' pin columns into their upper 64.8 um was tried and dropped, because the partition's output paths then missed by 44 ps (run lane-7).
-     - scratch global routes on run cts-4's placement (53,035 units with the old settings, 12,055 with the new adjustments and five iterations, 9,679 with the M6 straps at 10.8 um), the top's global routes on the new pins (4,694 units in a scratch route of run top-5, 2,861 in the flow's route of run top-6, most of them around partition 4, so the row's cut still overflows)
+     - Every bus but lane 0's output now has its band above the row, lane 0's converter pins face partition 0 and lane 7's output pins face partition 7, so the row carries one long bus and the stubs to the partitions' pins (specification, Pins and Routing). The top's M6 straps are 10.8 um apart instead of 5.4, its global-route adjustments are 0.05 on M6 and M7, and its clock nets route without the non-default rule, which the router dropped one net at a time without ending. A separate review of the change found seven faults. Lane 7's output pins overlapped lane 0's output band, and the first band order gave the lowest bands to lanes whose budgets fail from any band while lanes 3 and 4, which can meet theirs, climbed furthest (both fixed). The pin densities and the IR terms for the wider M6 pitch were restated. The cut along the top of the row, about 517 wires per channel against about 505 tracks, is the remaining risk, and the plan stands only on a global route of the new pins. Squeezing the partitions' pin columns into their upper 64.8 um was tried and dropped, because the partition's output paths then missed by 44 ps (run lane-7). With five congestion iterations the band order 4, 3, 2 left 3,600 units and 4, 2, 3 left 2,579, at the channel mouths in the row's top 20 um; buses of other lanes also run along the row on M6 there, and blocking M7 and M6 over the partitions' interiors to keep them in their bands made it far worse (36,886 units), so the channels with their edges cannot take more than their own two buses. The flow's route now runs 30 iterations at the top.
+     - scratch global routes on run cts-4's placement (53,035 units with the old settings, 12,055 with the new adjustments and five iterations, 9,679 with the M6 straps at 10.8 um), the top's global routes on the new pins (4,694 units in a scratch route of run top-5, 2,861 in the flow's route of run top-6, most of them around partition 4, so the row's cut still overflows), scratch routes of the band orders and of the blocked interiors for run top-7

@@ -281,7 +281,7 @@ The width is set by the SRAM field and its channels, and the height by the 3:2 r
 Pins
 ~~~~
 
-Each lane's input and output share one band on the west and east edges, so that no band carries two buses: the input runs east in the band from the west edge to its partition, and the output runs east in the same band from its partition to the east edge. Over a partition only M6 runs horizontally, and the partitions' pin stubs use it too, so every band but one lies above the partition row. Lane 0's converter pins face partition 0's own pin column, so its input bus is a few microns long. Lane 0's output runs east in the lowest 44 um of the row (40% of its height), where it crosses the lower part of each partition's west and east pin columns, and lane 7's output pins face the part of partition 7's column above it. Squeezing the partitions' pin columns into their upper 64.8 um instead left the partition's output paths 44 ps short at global route (run lane-7). Lanes 1 to 7 have bands above the row. The band between the row and the SRAM field has M2, M4 and M6 for horizontal wires, and the field has M6 alone, so the three bands in the band are about half as tall as the four over the field, and their pins alternate between M6 and M4. Lanes 5 to 7's converter paths and lanes 0 to 2's output paths run 340 um or more along the die from any band, so they cannot meet their budgets at the lane clock insertion limit (review row E). Lanes 3 and 4 can, with a short climb, so they take the lowest bands: lanes 4, 3 and 2 in the band, then lanes 5, 1, 6 and 7 over the field, from south to north. Each lane's 516 compensator pins are spread over its whole lane pitch on the north edge. The ASAP7 pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7 (36 nm on M3). The top's side pins are counted against all tracks of their layers, the other edges against one pin slot every second track.
+Each lane's input and output share one band on the west and east edges, so that no band carries two buses: the input runs east in the band from the west edge to its partition, and the output runs east in the same band from its partition to the east edge. Over a partition only M6 runs horizontally, and the partitions' pin stubs use it too, so every band but one lies above the partition row. Lane 0's converter pins face partition 0's own pin column, so its input bus is a few microns long. Lane 0's output runs east in the lowest 44 um of the row (40% of its height), where it crosses the lower part of each partition's west and east pin columns, and lane 7's output pins face the part of partition 7's column above it. Squeezing the partitions' pin columns into their upper 64.8 um instead left the partition's output paths 44 ps short at global route (run lane-7). Lanes 1 to 7 have bands above the row. The band between the row and the SRAM field has M2, M4 and M6 for horizontal wires, and the field has M6 alone, so the three bands in the band are about half as tall as the four over the field, and their pins alternate between M6 and M4. Lanes 5 to 7's converter paths and lanes 0 to 2's output paths run 340 um or more along the die from any band, so they cannot meet their budgets at the lane clock insertion limit (review row E). Lanes 3 and 4 can, with a short climb. Lane 4 takes the lowest band, but lanes 3 and 4 in the two lowest bands come down beside partition 4 together, and a global route of that order overflowed by 3,600 units against 2,579 with lane 2 between them (run top-7), so the order is lanes 4, 2 and 3 in the band, then lanes 5, 1, 6 and 7 over the field, from south to north. Each inner channel still takes two buses, its left partition's output and its right partition's input, about 517 wires at the row's top edge, and the router spreads the excess over the partitions' edges on M7 and M6. Each lane's 516 compensator pins are spread over its whole lane pitch on the north edge. The ASAP7 pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7 (36 nm on M3). The top's side pins are counted against all tracks of their layers, the other edges against one pin slot every second track.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +298,7 @@ Each lane's input and output share one band on the west and east edges, so that 
      - M6
      - 1,687
      - 15% of tracks
-   * - top, west and east, lanes 4, 3 and 2
+   * - top, west and east, lanes 4, 2 and 3
      - 259 and 258 each (east_clk with lane 3)
      - 21.2 um each, from 121.0 to 184.5 um
      - M4, M6

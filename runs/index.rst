@@ -200,5 +200,25 @@ Every run below was made on this machine from the commit that its record names, 
      - 2,861
      - −
      - −
+   * - top-7
+     - dmx_top, test clock gates, bands 4, 2, 3, partition views of lane-9
+     - global route (stopped at its 13th of 30 iterations for top-8)
+     - −220.3 (after the tree)
+     - −441,582
+     - −
+     - +10.0
+     - 2,579 (scratch route before the tree, five iterations)
+     - −
+     - 71,689 cells
+   * - top-8
+     - dmx_top, top-7 with the block buffer's registers kept one to an instance
+     - clock tree, then global route with 30 iterations
+     - −148.2 (after the tree)
+     - −453,725
+     - −
+     - +1.8
+     - see top.rst
+     - −
+     - 74,312 cells
 
 Records: lane.rst (the partition from first placement to the routed layout), top.rst (the top's placements, clock trees and first global route), bench.rst (the testbench and the sign-off function checks).

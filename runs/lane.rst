@@ -315,3 +315,5 @@ Run lane-9 is the partition built again from a clean build directory at commit e
     SIGNOFF PASS dmx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Setup +3.5 ps (fullrate, FF) and hold +6.1 ps (shift, SS) are lane-8's figures, since the layout is the same. The bench's simulations took 23.2 s in all. The routed partition, from synthesis to GDS, took about 22 minutes on this machine in this session. The sign-off figures are in runs/signoff.csv.
+
+At commit c84bb07 routing became two stages, global and detailed, each in a session of its own. The partition was routed again that way from its clock tree database: global route ended as before (−152.5 ps at SS before repair, +4.5 ps after one round), detailed route with 0 violations, and the routed database came out the same byte for byte, so the ECO and finish stages did not run again and lane-9's sign-off stands for that commit.

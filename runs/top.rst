@@ -304,3 +304,16 @@ After the clock tree, fullrate setup was −220.3 ps at SS and −95.0 ps at FF,
 The core_clk miss is a synthesis artefact: each block buffer's SRAM enable register depends on the core reset alone, so flat synthesis merged the eight into one falling-edge register in u_buffers0, which drives all 16 block buffer SRAMs across the die in half a cycle. Synthesis now keeps the block buffer's registers one to an instance (flow/synth.tcl, SYNTH_UNSHARED_MODULES), which adds exactly the 7 registers (13,976 flops against 13,969). The converter misses of lanes 5 to 7 are review row E.
 
 The flow's global route ran at 30 iterations for 36 minutes and was stopped at its 13th, with no figure yet, so that the cores could take the netlist with the unshared enable (top-8). No detailed route, ECO, GDS or sign-off run was made at the top.
+
+The unshared SRAM enable (top-8)
+--------------------------------
+
+Run top-8 is top-7 synthesized again at commit c84bb07 with the block buffer's registers kept one to an instance, then placed (74,312 cells without taps) and given its clock tree. After the tree, fullrate setup was −148.2 ps at SS and −107.9 ps at FF, hold +22.6 ps at SS and +1.8 ps at FF on placement parasitics; shift-mode hold went from −22.8 ps to +10.0 ps. Every path that still misses belongs to review row E::
+
+    core_clk   -148.2   out_data1[128] and the other outputs of lanes 0 and 1 at the east edge
+    lane_clk5   -27.1   converter inputs
+    lane_clk6   -90.8
+    lane_clk7  -148.2
+    lanes 0 to 4: +2.1 to +96.5
+
+The SRAM enables no longer appear among the worst paths.

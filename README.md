@@ -4,7 +4,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off, the top is not.** The partition dmx_lane has been routed to GDS, and its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable), with slack in all three modes (+3.5 ps setup, +6.1 ps hold), power (20.63 mW) and IR drop (0.236%) among them. Its power and IR drop could be judged once the top gated each partition's scan_clk pin with test_mode (review row F). The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. The top has a new pin plan that takes the lane buses out of the partition row (review row G), placed and routed globally in run top-6 with 2,861 units of overflow left, most of it around partition 4, so it has no detailed route, GDS or sign-off run.
+**Status: the partition is signed off, the top is not.** The partition dmx_lane has been routed to GDS, and its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable), with slack in all three modes (+3.5 ps setup, +6.1 ps hold), power (20.63 mW) and IR drop (0.236%) among them. Its power and IR drop could be judged once the top gated each partition's scan_clk pin with test_mode (review row F). The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. The top (run top-8) has its clock tree, with every remaining setup miss on the converter and output paths of review row E (−148.2 ps at SS), and is in global routing; it has no detailed route, GDS or sign-off run (see Open).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,6 +18,8 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 | Clocks inside dmx_lane | | skew 23.9 ps, latency up to 168 ps, clock slew 29.7 ps | lane-5, sign-off |
 | Setup, fullrate, SS, dmx_top | 0 ps | −229.6 ps after the clock tree, on placement parasitics; −239.4 ps flat | top-4 (cts-4), flat check on cts-4 |
 | Setup, fullrate, SS, dmx_top, new pin plan | 0 ps | −173.0 ps after the clock tree, on placement parasitics | top-5 |
+| Setup, fullrate, SS, dmx_top, SRAM enables unshared | 0 ps | −148.2 ps after the clock tree, on placement parasitics, all on review row E's paths (lane 7's converter inputs, lanes 0 and 1's outputs) | top-8 |
+| Hold after the tree, dmx_top | 0 ps | +1.8 ps at FF (fullrate), +10.0 ps in shift after repair | top-8 |
 | Global route overflow, dmx_top | 0 | 2,861 units, most around partition 4 (53,035 on cts-4 with the old pins and settings) | top-6, the flow's global route |
 | core_clk skew and insertion, flat | 100 ps, 595 ps | 125.1 ps, 510.9 ps at SS in fullrate (168.3 ps in shift, where the partitions' lane registers lead on purpose); estimate before the top's routing | flat clock check on cts-4 |
 | Shift-mode hold at the top before repair | | −27.7 ps on 43 endpoints, 46 buffers (−510 ps and out of buffers on cts-3) | top-4 (cts-4) |
@@ -45,7 +47,7 @@ The test command, which CI runs through `.ci/run`:
 
     make -j 4 ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the partition is tested where it stands in the top, so its own configuration is held to lock and design there), the partition's flow through placement and its abstract, `signoff run --early` on the placed partition and on the top's synthesized netlist, and the floorplan and scan check on the placed partition. `make` builds both levels through placement (partition first, then the top with the partition's abstract), `make LEVEL=dmx_lane finish` continues the partition through the clock tree, routing and the ECO stage to GDS, and `make signoff` builds both levels to GDS, runs `signoff run` on each with --record and then the project's own checks (`make own-checks`). Required tools: OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off tool. Only SIGNOFF PASS from it counts as signed off; open items stand in signoff/pending with their reasons.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the partition is tested where it stands in the top, so its own configuration is held to lock and design there), the partition's flow through placement and its abstract, `signoff run --early` on the placed partition and on the top's synthesized netlist, and the floorplan and scan check on the placed partition. `make` builds both levels through placement (partition first, then the top with the partition's abstract), `make LEVEL=dmx_lane finish` continues the partition through the clock tree (cts), global routing with its repair (grt), detailed routing (route) and the ECO stage (eco) to GDS, each stage a target of its own, and `make signoff` builds both levels to GDS, runs `signoff run` on each with --record and then the project's own checks (`make own-checks`). Required tools: OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off tool. Only SIGNOFF PASS from it counts as signed off; open items stand in signoff/pending with their reasons.
 
 ## Layout of the repository
 
@@ -65,10 +67,11 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top's lane buses now leave the partition row (review row G, specification Pins and Routing). A separate review of the change found seven faults, of which the pin overlap and the band order were fixed in the floorplan script and the figures restated. On the new pins the flow's global route ended at 2,861 units of overflow (run top-6, 53,035 before), most of it where lanes 3 and 4 come down together around partition 4 (runs/top.rst). The top has no detailed route, ECO, GDS or sign-off run beyond the early one, and its IR drop, DRC and LVS are not measured.
-- Review row E (serious, open): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die, which the converter window, the 350 ps lane clock insertion limit and the top's 37% output share do not allow at the estimated wire delays. The band order gives lanes 3 and 4, which can meet them, the shortest climbs.
+- The top's routing (review row G). The lane buses leave the partition row, and the bands between the row and the field go to lanes 4, 2 and 3 from the bottom, which left 2,579 units of overflow at five congestion iterations against 3,600 for top-6's order (scratch routes, runs/top.rst). The overflow sits at the channel mouths, where each channel must take its two buses of about 259 wires each. The flow now runs 30 iterations at the top, and routing is split into a global and a detailed stage so that a session can start the hours of detailed routing from the saved global route. GLOBAL_ROUTE_RESULT The top has no detailed route, ECO, GDS or sign-off run beyond the early one, and its IR drop, DRC and LVS are not measured.
+- The top's detailed route is not expected to fit in one session beside its global route: at the partition it took 13 minutes on eight threads for 149,000 um of wire, and the top has about 4.1 million.
+- Review row E (serious, open): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die, which the converter window, the 350 ps lane clock insertion limit and the top's 37% output share do not allow at the estimated wire delays. After the tree of run top-8, lanes 0 to 4's converter paths meet setup and lanes 5 to 7 miss by 27.1, 90.8 and 148.2 ps, lanes 0 and 1's outputs by 148.2 ps (placement parasitics).
 - The top's core_clk tree from run cts-4 measured 125.1 ps of flat skew against 100 ps, an estimate before routing. It has not been measured flat on run top-5.
-- RTL freeze is not declared, because rows E and F still call for changes at the top.
+- RTL freeze is not declared: row E still calls for a change of plan at the top, and the top's routing has not run far enough to show what else it calls for. Row F is closed by the test clock gates, and the SRAM enable registers that synthesis shared between the eight block buffers (−220.3 ps in run top-7) are now kept one to an instance by the synthesis script, with no RTL change.
 - Mutants: two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release; five of the control draw (15 of 20).
 - The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The scan shift simulation covers the partition's chains only, and the IR feed pattern has no check of its own yet.
 - The plan's cell figures are off: the partition is 9% under 24,000 because the shift-add gain, not the skew shifter, dominates its size, and the top is 2.7 times the plan's 16,000 because of its 13,969 registers. The locked limits say 48,000 and 32,000 cells, twice the requirements' figures.
