@@ -317,3 +317,5 @@ Run top-8 is top-7 synthesized again at commit c84bb07 with the block buffer's r
     lanes 0 to 4: +2.1 to +96.5
 
 The SRAM enables no longer appear among the worst paths.
+
+Its global route at 30 congestion iterations, on eight threads, took about three minutes an iteration at first and about seven from the 15th on; it had passed its 20th iteration after 75 minutes. FastRoute prints no overflow between iterations, so there is no figure until it ends.

@@ -67,7 +67,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top's routing (review row G). The lane buses leave the partition row, and the bands between the row and the field go to lanes 4, 2 and 3 from the bottom, which left 2,579 units of overflow at five congestion iterations against 3,600 for top-6's order (scratch routes, runs/top.rst). The overflow sits at the channel mouths, where each channel must take its two buses of about 259 wires each. The flow now runs 30 iterations at the top, and routing is split into a global and a detailed stage so that a session can start the hours of detailed routing from the saved global route. GLOBAL_ROUTE_RESULT The top has no detailed route, ECO, GDS or sign-off run beyond the early one, and its IR drop, DRC and LVS are not measured.
+- The top's routing (review row G). The lane buses leave the partition row, and the bands between the row and the field go to lanes 4, 2 and 3 from the bottom, which left 2,579 units of overflow at five congestion iterations against 3,600 for top-6's order (scratch routes, runs/top.rst). The overflow sits at the channel mouths, where each channel must take its two buses of about 259 wires each. The flow now runs 30 iterations at the top, and routing is split into a global and a detailed stage so that a session can start the hours of detailed routing from the saved global route. Run top-8's global route at 30 iterations had passed its 20th iteration after 75 minutes, about seven minutes an iteration, with no overflow figure yet (runs/top.rst). The top has no detailed route, ECO, GDS or sign-off run beyond the early one, and its IR drop, DRC and LVS are not measured.
 - The top's detailed route is not expected to fit in one session beside its global route: at the partition it took 13 minutes on eight threads for 149,000 um of wire, and the top has about 4.1 million.
 - Review row E (serious, open): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die, which the converter window, the 350 ps lane clock insertion limit and the top's 37% output share do not allow at the estimated wire delays. After the tree of run top-8, lanes 0 to 4's converter paths meet setup and lanes 5 to 7 miss by 27.1, 90.8 and 148.2 ps, lanes 0 and 1's outputs by 148.2 ps (placement parasitics).
 - The top's core_clk tree from run cts-4 measured 125.1 ps of flat skew against 100 ps, an estimate before routing. It has not been measured flat on run top-5.
