@@ -212,12 +212,12 @@ Every run below was made on this machine from the commit that its record names, 
      - 71,689 cells
    * - top-8
      - dmx_top, top-7 with the block buffer's registers kept one to an instance
-     - clock tree, then global route with 30 iterations
+     - global route, 30 iterations (stopped by the flow on its overflow)
      - −148.2 (after the tree)
      - −453,725
      - −
      - +1.8
-     - see top.rst
+     - 788
      - −
      - 74,312 cells
 

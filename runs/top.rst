@@ -318,4 +318,10 @@ Run top-8 is top-7 synthesized again at commit c84bb07 with the block buffer's r
 
 The SRAM enables no longer appear among the worst paths.
 
-Its global route at 30 congestion iterations, on eight threads, took about three minutes an iteration at first and about seven from the 15th on; it had passed its 20th iteration after 75 minutes. FastRoute prints no overflow between iterations, so there is no figure until it ends.
+Its global route at 30 congestion iterations, on eight threads, took 2 h 34 min (about three minutes an iteration at first, about seven from the 15th on) and ended with 788 units of overflow, against 2,579 at five iterations on top-7's inputs. The flow stopped there, as it should, and wrote 7_grt_failed::
+
+    M6             3741608       1117314           29.86%             2 /  0 / 622
+    Total         17665641       7323907           41.46%             4 /  3 / 788
+    Error: global_route.tcl, 64 global route overflows, see build/dmx_top/reports/congestion.rpt
+
+Of the 749 units in the congestion report, about 520 lie horizontally on M6 over partitions 2 to 6 and 70 in the field; the channels keep under 35 each. The repair rounds, the timing on global-route parasitics and detailed routing did not run. The next step is to give the channels' vertical layers their full capacity (the 0.2 adjustment on M3 and M5 is meant for cell areas, and the channels carry straight bus wires) and to read the remaining M6 hot spots on the picture of the congestion map, before another 2.5-hour route.

@@ -4,7 +4,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off, the top is not.** The partition dmx_lane has been routed to GDS, and its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable), with slack in all three modes (+3.5 ps setup, +6.1 ps hold), power (20.63 mW) and IR drop (0.236%) among them. Its power and IR drop could be judged once the top gated each partition's scan_clk pin with test_mode (review row F). The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. The top (run top-8) has its clock tree, with every remaining setup miss on the converter and output paths of review row E (−148.2 ps at SS), and is in global routing; it has no detailed route, GDS or sign-off run (see Open).
+**Status: the partition is signed off, the top is not.** The partition dmx_lane has been routed to GDS, and its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable), with slack in all three modes (+3.5 ps setup, +6.1 ps hold), power (20.63 mW) and IR drop (0.236%) among them. Its power and IR drop could be judged once the top gated each partition's scan_clk pin with test_mode (review row F). The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. The top (run top-8) has its clock tree, with every remaining setup miss on the converter and output paths of review row E (−148.2 ps at SS), and its global route ends with 788 units of overflow; it has no detailed route, GDS or sign-off run (see Open).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,7 +20,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 | Setup, fullrate, SS, dmx_top, new pin plan | 0 ps | −173.0 ps after the clock tree, on placement parasitics | top-5 |
 | Setup, fullrate, SS, dmx_top, SRAM enables unshared | 0 ps | −148.2 ps after the clock tree, on placement parasitics, all on review row E's paths (lane 7's converter inputs, lanes 0 and 1's outputs) | top-8 |
 | Hold after the tree, dmx_top | 0 ps | +1.8 ps at FF (fullrate), +10.0 ps in shift after repair | top-8 |
-| Global route overflow, dmx_top | 0 | 2,861 units, most around partition 4 (53,035 on cts-4 with the old pins and settings) | top-6, the flow's global route |
+| Global route overflow, dmx_top | 0 | 788 units at 30 iterations, mostly M6 over partitions 2 to 6 (2,861 on top-6 at five, 53,035 on cts-4 with the old pins and settings) | top-8, the flow's global route |
 | core_clk skew and insertion, flat | 100 ps, 595 ps | 125.1 ps, 510.9 ps at SS in fullrate (168.3 ps in shift, where the partitions' lane registers lead on purpose); estimate before the top's routing | flat clock check on cts-4 |
 | Shift-mode hold at the top before repair | | −27.7 ps on 43 endpoints, 46 buffers (−510 ps and out of buffers on cts-3) | top-4 (cts-4) |
 | lane_clk skew and insertion, flat | 80 ps, 350 ps | 16.6 to 37.8 ps, 192.2 to 567.4 ps; lanes 4 to 7 fail (estimate) | flat clock check on cts-4 |
@@ -67,7 +67,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top's routing (review row G). The lane buses leave the partition row, and the bands between the row and the field go to lanes 4, 2 and 3 from the bottom, which left 2,579 units of overflow at five congestion iterations against 3,600 for top-6's order (scratch routes, runs/top.rst). The overflow sits at the channel mouths, where each channel must take its two buses of about 259 wires each. The flow now runs 30 iterations at the top, and routing is split into a global and a detailed stage so that a session can start the hours of detailed routing from the saved global route. Run top-8's global route at 30 iterations had passed its 20th iteration after 75 minutes, about seven minutes an iteration, with no overflow figure yet (runs/top.rst). The top has no detailed route, ECO, GDS or sign-off run beyond the early one, and its IR drop, DRC and LVS are not measured.
+- The top's routing (review row G). The lane buses leave the partition row, and the bands between the row and the field go to lanes 4, 2 and 3 from the bottom, which left 2,579 units of overflow at five congestion iterations against 3,600 for top-6's order (scratch routes, runs/top.rst). The overflow sits at the channel mouths, where each channel must take its two buses of about 259 wires each. The flow now runs 30 iterations at the top, and routing is split into a global and a detailed stage so that a session can start the hours of detailed routing from the saved global route. Run top-8's global route at 30 iterations took 2 h 34 min and left 788 units, mostly on M6 over partitions 2 to 6, so the flow stopped before its repair rounds (runs/top.rst). The top has no detailed route, ECO, GDS or sign-off run beyond the early one, and its IR drop, DRC and LVS are not measured.
 - The top's detailed route is not expected to fit in one session beside its global route: at the partition it took 13 minutes on eight threads for 149,000 um of wire, and the top has about 4.1 million.
 - Review row E (serious, open): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die, which the converter window, the 350 ps lane clock insertion limit and the top's 37% output share do not allow at the estimated wire delays. After the tree of run top-8, lanes 0 to 4's converter paths meet setup and lanes 5 to 7 miss by 27.1, 90.8 and 148.2 ps, lanes 0 and 1's outputs by 148.2 ps (placement parasitics).
 - The top's core_clk tree from run cts-4 measured 125.1 ps of flat skew against 100 ps, an estimate before routing. It has not been measured flat on run top-5.
