@@ -80,8 +80,11 @@ ifeq ($(LEVEL),$(TOP))
 .PHONY: partition
 partition:
 	env $(addprefix -u ,$(TOP_ONLY_SETTINGS)) $(MAKE) LEVEL=$(PARTITION) abstract
-scan_needs := partition
+scan_needs := partition $(PARTITION_ROUTE_VIEW)
 place_needs := partition
+
+$(PARTITION_ROUTE_VIEW): partition flow/partition_route_view.py
+	python3 flow/partition_route_view.py $(FLOOR_PARTITION_OPEN_LAYER) build/$(PARTITION)/$(PARTITION).lef $@
 endif
 
 $(STAMPS)/synth.md5: FORCE

@@ -98,6 +98,80 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The top reads the partition's routing view (flow/partition_route_view.py), whose M5 obstruction
+# covers only the pin bands along its south and north edges, so that the global router does not
+# halve M6 over the partitions. The rest of each partition's M5 is blocked here, around its supply
+# pins, which are the top's own VDD and VSS shapes: with the bands this blocks the same area as the
+# hand-off LEF. The partitions stand R0, so the master's coordinates only shift.
+set open_layer [[ord::get_db_tech] findLayer $::env(FLOOR_PARTITION_OPEN_LAYER)]
+set blockages 0
+foreach inst [find_macros u_lane?] {
+  if {[$inst getOrient] ne "R0"} {
+    error "[$inst getName] stands [$inst getOrient], not R0"
+  }
+  set master [$inst getMaster]
+  set low 0
+  set high [$master getHeight]
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne $open_layer} {
+      continue
+    }
+    if {[$box yMin] == 0} {
+      set low [$box yMax]
+    } elseif {[$box yMax] == [$master getHeight]} {
+      set high [$box yMin]
+    } else {
+      error "[$master getName] obstruction on [$open_layer getName] is not an edge band"
+    }
+  }
+  if {$low == 0 || $high == [$master getHeight]} {
+    error "[$master getName] has no [$open_layer getName] pin bands: the hand-off LEF is read in place of the routing view"
+  }
+  # supply pins on the open layer, which must cross the blocked part whole
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $open_layer} {
+          lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set pins [lsort -integer -index 0 $pins]
+  set x0 [$inst getLocation]
+  set y0 [lindex $x0 1]
+  set x0 [lindex $x0 0]
+  set pieces {}
+  set left 0
+  foreach pin $pins {
+    lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+    if {$pin_x0 < $left} {
+      error "[$master getName] supply pins overlap on [$open_layer getName]"
+    }
+    lappend pieces [list $left $low $pin_x0 $high]
+    if {$pin_y0 > $low} {
+      lappend pieces [list $pin_x0 $low $pin_x1 $pin_y0]
+    }
+    if {$pin_y1 < $high} {
+      lappend pieces [list $pin_x0 $pin_y1 $pin_x1 $high]
+    }
+    set left $pin_x1
+  }
+  lappend pieces [list $left $low [$master getWidth] $high]
+  foreach piece $pieces {
+    lassign $piece px0 py0 px1 py1
+    if {$px1 > $px0 && $py1 > $py0} {
+      odb::dbObstruction_create $block $open_layer [expr {$x0 + $px0}] [expr {$y0 + $py0}] \
+        [expr {$x0 + $px1}] [expr {$y0 + $py1}]
+      incr blockages
+    }
+  }
+}
+
 # The clock mux stands in the south strip at the die's centre, below the channel between partitions
 # 3 and 4 and beside its pll_a, pll_b and scan_clk pins, where the core_clk trunk starts. Left free,
 # the placer put its 19 cells 25 um up in that channel, and the routed root net ran 771 um for a
@@ -243,6 +317,7 @@ report_line $report [format "lane pitch P %.3f um, SRAM channel c %.3f um, parti
   $pitch $channel $lane_width $lane_height]
 report_line $report [format "die %.3f x %.3f um (ratio %.4f), core %.3f x %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
+report_line $report "partition [$open_layer getName] routing blockages: $blockages, beside the routing view's pin bands"
 report_line $report [format "strip %.2f um, partitions %.2f to %.2f um, band %.2f um, SRAM field %.2f to %.2f um" \
   [expr {$lane_y - $margin}] $lane_y [expr {$lane_y + $lane_height}] [expr {$field_y - $lane_y - $lane_height}] \
   $field_y $field_top]

@@ -76,7 +76,9 @@ export SCAN_MAX_LENGTH := 1000
 
 # macros per level
 MACRO_LEFS_dmx_lane :=
-MACRO_LEFS_dmx_top := $(SRAM_LEFS) build/$(PARTITION)/$(PARTITION).lef
+# The top reads the partition's routing view, made from its hand-off LEF (flow/partition_route_view.py).
+PARTITION_ROUTE_VIEW := build/$(PARTITION)/$(PARTITION)_route.lef
+MACRO_LEFS_dmx_top := $(SRAM_LEFS) $(PARTITION_ROUTE_VIEW)
 MACRO_LIBS_SS_dmx_lane :=
 MACRO_LIBS_TT_dmx_lane :=
 MACRO_LIBS_FF_dmx_lane :=
@@ -134,6 +136,9 @@ export PDN_FIELD_STRAP_PITCH := 5.4
 # M7 pairs centred in the core. At 3.0 the last pair stood 9.5 um from the east edge of the core,
 # and the band's output buffers there read the band's largest drop.
 PDN_M7_OFFSET := 6.36
+# The layer under the top's lowest layer over the partitions. The routing view keeps its obstruction
+# only in the pin bands, and the floorplan blocks the rest (flow/floorplan_top.tcl).
+export FLOOR_PARTITION_OPEN_LAYER := M5
 endif
 
 # The chip's grid feeds the top's M7 straps at most 40 um apart along each (specification, Power):
