@@ -22,7 +22,7 @@ The Makefile builds every view from the repository and the installed tools. None
    * - LEF abstract
      - yes
      - yes
-     - routing blockage M1 to M7 (top), M1 to M5 (partition)
+     - routing blockage M1 to M7 (top), M1 to M5 (partition). Inside dmx_top the partition is read through a routing view whose M5 blockage covers only its pin bands, with the rest of its M5 blocked by the top (specification, Routing); that view is not for use outside the top
    * - Liberty
      - SS, TT, FF
      - SS, TT, FF

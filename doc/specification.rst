@@ -364,7 +364,7 @@ The partition's north edge is the densest pin edge of the design. Its width is f
 Routing
 ~~~~~~~
 
-Partitions route on M1 to M5 with power pins on M5. The top routes to M7, over partitions on M6 and M7 and over the SRAMs on M5 to M7, since the macros block M1 to M4. At any vertical cut the eight lane buses cross once each, 2,048 data wires and 2,072 with their controls. The global router's capacity per 0.57 um gcell row is about 6 on M6 in the field (after the power straps and an adjustment of 0.05) and about 13 on M2, M4 and M6 together in the band. Over the partitions the router models only about 3: it takes M6 for a transition layer, whose vias need wide landings, and halves its capacity wherever M5 below is blocked, although the top never reaches down to M5 there. Removing the partitions from a copy of run top-8's clock tree database raised the router's M6 resources from 4,329,242 to 5,073,434 and left M7's unchanged. In the router's model the row therefore offers about 580 horizontal wires, the band about 1,440 and the field about 1,890; on the tracks themselves the row has about 1,160. In the first plan lanes 0 to 2 ran along the row and lanes 3 to 7 climbed down into it, so the long buses and the stubs to the partitions' pins met on M6 over partitions 3 to 6 and overflowed there (review row G). Now the row carries one long bus and the stubs, and the band and the field carry seven buses, about 54% of their capacity. The cut along the top of the row is the new risk. Every channel from partitions 1 and 2 to partitions 6 and 7 takes a lane's input and its western neighbour's output, about 517 wires, against about 505 vertical tracks in a 10 um channel after the adjustments (222 on M3, 154 on M5, 129 on M7), so about half of them must come down on M7 over the partitions beside the channel and reach their pins on M6. The plan stands only on a global route of these pins. The buses climb or descend on M7 over the partitions and on M3, M5 and M7 in the channels. Top repeaters go in the channels between partitions, the SRAM channels and the band. M6 is the scarcest layer, so the top's M6 straps are 10.8 um apart, twice the pitch of the M5 straps over the SRAMs and four times that of the M5 straps elsewhere (see Power).
+Partitions route on M1 to M5 with power pins on M5. The top routes to M7, over partitions on M6 and M7 and over the SRAMs on M5 to M7, since the macros block M1 to M4. At any vertical cut the eight lane buses cross once each, 2,048 data wires and 2,072 with their controls. The global router's capacity per 0.57 um gcell row is about 6 on M6 in the field (after the power straps and an adjustment of 0.05) and about 13 on M2, M4 and M6 together in the band. The router takes M6 for a transition layer, whose vias need wide landings, and halves its capacity over every macro obstruction on M5 below, although the top never reaches down to M5 over a partition. With the hand-off LEF, which blocks M1 to M5 over the whole outline, it therefore modelled only about 3 M6 tracks per gcell row over the partitions: removing the partitions from a copy of run top-8's clock tree database raised its M6 resources from 4,329,242 to 5,073,434 and left M7's unchanged. The top therefore reads a routing view of the partition (flow/partition_route_view.py, made from the hand-off LEF by make), whose M5 obstruction covers only the bands of its M5 signal pins along the south and north edges (0.5 um deep), and its floorplan blocks the rest of each partition's M5 with routing blockages of the top's own, around the partition's M5 supply pins, which the top's grid reaches from M6. Together they block the same area as the hand-off LEF, which stays the partition's view for every other use. The router's derated M6 resources then rose from 3,741,608 (run top-12) to 4,474,675 (a scratch global route of run top-13's placement), and the row offers about 1,160 horizontal wires, the band about 1,440 and the field about 1,890. In the first plan lanes 0 to 2 ran along the row and lanes 3 to 7 climbed down into it, so the long buses and the stubs to the partitions' pins met on M6 over partitions 3 to 6 and overflowed there (review row G). Now the row carries one long bus and the stubs, and the band and the field carry seven buses, about 54% of their capacity. The cut along the top of the row is the new risk. Every channel from partitions 1 and 2 to partitions 6 and 7 takes a lane's input and its western neighbour's output, about 517 wires, against about 505 vertical tracks in a 10 um channel after the adjustments (222 on M3, 154 on M5, 129 on M7), so about half of them must come down on M7 over the partitions beside the channel and reach their pins on M6. The plan stands only on a global route of these pins. The buses climb or descend on M7 over the partitions and on M3, M5 and M7 in the channels. Top repeaters go in the channels between partitions, the SRAM channels and the band. M6 is the scarcest layer, so the top's M6 straps are 10.8 um apart, twice the pitch of the M5 straps over the SRAMs and four times that of the M5 straps elsewhere (see Power).
 
 Clocking
 --------

@@ -60,6 +60,39 @@ proc remove_constant_driver {net} {
   }
 }
 
+# The shift from a chain's last falling-edge flop into its first rising-edge flop has half a cycle,
+# and in the functional modes the timer checks it at the core clock, since the scan flops' SI checks
+# carry no condition on their scan enable. Where their serpentines left that step long (up to 433 um
+# in the top's run top-13), PLACE_SCAN_JOIN = nearest takes the falling-edge part in the direction
+# that ends nearer a rising-edge flop and starts the rising-edge part at the nearest one, running its
+# serpentine on from there and round to its start. The extra step from the serpentine's end back to
+# its start is a whole cycle. The default, serpentine, keeps both parts in the placement's order.
+proc distance {a b} {
+  lassign [$a getLocation] xa ya
+  lassign [$b getLocation] xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+proc nearest_join {falling rising} {
+  if {[llength $falling] == 0 || [llength $rising] == 0} {
+    return [list $falling $rising]
+  }
+  set best ""
+  foreach order [list $falling [lreverse $falling]] {
+    set last [lindex $order end]
+    set index 0
+    foreach inst $rising {
+      set length [distance $last $inst]
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length $order $index]
+      }
+      incr index
+    }
+  }
+  lassign $best - order start
+  return [list $order [concat [lrange $rising $start end] [lrange $rising 0 [expr {$start - 1}]]]]
+}
+
 # scan flops by domain, in a serpentine over bands of the placement
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -107,6 +140,11 @@ foreach entry $::env(SCAN_CHAINS) {
       } else {
         lappend rising $inst
       }
+    }
+    if {$::env(PLACE_SCAN_JOIN) eq "nearest"} {
+      lassign [nearest_join $falling $rising] falling rising
+    } elseif {$::env(PLACE_SCAN_JOIN) ne "serpentine"} {
+      error "PLACE_SCAN_JOIN is $::env(PLACE_SCAN_JOIN), not serpentine or nearest"
     }
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -159,6 +159,14 @@ export PLACE_IMAGE_WIDTH_dmx_top := 2400
 # up to 33 um away, which is beyond the legalizer's default reach.
 export PLACE_MAX_DISPLACEMENT_dmx_lane := 0
 export PLACE_MAX_DISPLACEMENT_dmx_top := 100 60
+# Order of a scan chain's falling-edge and rising-edge parts (flow/scan_stitch.tcl). The partition
+# keeps the placement's order, with which it was signed off. The top's serpentine left steps of up to
+# 433 um from a falling-edge flop into a rising-edge one (run top-13), with half a cycle for them.
+PLACE_SCAN_JOIN := serpentine
+ifeq ($(LEVEL),$(TOP))
+PLACE_SCAN_JOIN := nearest
+endif
+export PLACE_SCAN_JOIN
 
 # abstract
 # CI abstracts the placed partition. The top's own back end takes it from the routed one
