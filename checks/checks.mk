@@ -102,20 +102,20 @@ FORCE:
 
 # scan shift and netlist rate switches
 CHECKS_OUT ?= build/checks
-SCAN_NETLIST ?= build/$(CHECK_LEVEL)/final.v
-SCAN_PARTITION_NETLIST ?= build/$(PARTITION)/final.v
-SCAN_SHIFT_OUT ?= $(CHECKS_OUT)/scan_shift/$(CHECK_LEVEL)
+SHIFT_NETLIST ?= build/$(CHECK_LEVEL)/final.v
+SHIFT_PARTITION_NETLIST ?= build/$(PARTITION)/final.v
+SHIFT_OUT ?= $(CHECKS_OUT)/scan_shift/$(CHECK_LEVEL)
 
 .PHONY: check-scan-shift check-scan-shift-selftest
 
 # The top's run takes its partitions' chains from the partition's netlist.
 check-scan-shift:
-	PLATFORM_DIR=$(PLATFORM_DIR) checks/scan_shift.sh $(CHECK_LEVEL) $(SCAN_NETLIST) $(SCAN_SHIFT_OUT) \
-	  $(if $(filter $(TOP),$(CHECK_LEVEL)),$(SCAN_PARTITION_NETLIST))
+	PLATFORM_DIR=$(PLATFORM_DIR) checks/scan_shift.sh $(CHECK_LEVEL) $(SHIFT_NETLIST) $(SHIFT_OUT) \
+	  $(if $(filter $(TOP),$(CHECK_LEVEL)),$(SHIFT_PARTITION_NETLIST))
 
 check-scan-shift-selftest:
 	CHECKS_OUT=$(CHECKS_OUT) tests/cases/checks/scan_shift_bad.sh $(PARTITION)
-	CHECKS_OUT=$(CHECKS_OUT) SCAN_PARTITION_NETLIST=$(SCAN_PARTITION_NETLIST) tests/cases/checks/scan_shift_bad.sh $(TOP)
+	CHECKS_OUT=$(CHECKS_OUT) SHIFT_PARTITION_NETLIST=$(SHIFT_PARTITION_NETLIST) tests/cases/checks/scan_shift_bad.sh $(TOP)
 
 # The default netlists are the final ones of both levels. The synthesized netlists, which hold the
 # partitions as black boxes, run with RATE_SWITCH_NETLISTS="build/dmx_top/synth.v build/dmx_lane/synth.v".

@@ -14,7 +14,7 @@ write_netlist() {
 
 run_check() {
   make --no-print-directory -s -f checks/checks.mk check-scan-shift LEVEL="$level" \
-    SCAN_NETLIST="$out/$1.v" SCAN_SHIFT_OUT="$out/$1" < /dev/null > "$out/$1.log" 2>&1
+    SHIFT_NETLIST="$out/$1.v" SHIFT_OUT="$out/$1" < /dev/null > "$out/$1.log" 2>&1
 }
 
 verdicts() {
