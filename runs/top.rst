@@ -426,3 +426,17 @@ Top-12's global route (commit b7ccbab, eight threads) took 3 h 34 min and left 1
 
 Two scratch global routes of the same tree database, each with the flow's steps up to its first slack report, ran beside it. With -critical_nets_percentage 10 the route came out exactly as the flow's (1,435 units), so that setup figure, −1,236.1 ps at SS (TNS −891,021 ps) before repair, stands for the flow's route too. Adding -resistance_aware gave −715.5 ps at SS (TNS −804,821 ps) and −494.2 ps at FF, but the router's final report then counted 4,245 units on M6. Which of the two a detailed route can finish is not known: a scratch detailed route of the flow's global route was started at the session's end and gave no result.
 
+
+The partition's routing view and a clean global route (top-13)
+----------------------------------------------------------------
+
+Top-12's overflow lay where the global router halves M6: it takes M6 for a transition layer, since its default via is wide against the M6 pitch, and halves M6's capacity over every macro obstruction on M5 (GlobalRouter::adjustTransitionLayers in OpenROAD), which the hand-off LEF of the partition puts over its whole outline. The top now reads a routing view of the partition (flow/partition_route_view.py, made by make from the hand-off LEF) whose M5 obstruction covers only the bands of its M5 signal pins along the south and north edges, 0.5 um deep, and its floorplan blocks the rest of each partition's M5 with 1,016 routing blockages around the partition's supply pins (commit c550e85). The blocked area is the same as before; the power grid still makes 1,680 M5-M6 vias of each net into the partitions, as in top-12's database.
+
+Run top-13 is the top rebuilt from synthesis at commit c550e85, with the denser M5 straps of commit eb658ae, on eight threads for placement and routing. Placement gave 71,946 cells (11,552.4 um² without the partitions and SRAMs). After the tree fullrate setup was −161.0 ps at SS (TNS −617,061 ps) and −107.1 ps at FF, hold +17.9 ps and +8.8 ps.
+
+The global route then took 8 min 57 s and left no overflow (top-12: 3 h 34 min and 1,435 units). The router's derated M6 resources were 4,474,675 against 3,741,608 in top-12, and the total wire length 3,957,372 um against 4,472,358 um. On global-route parasitics fullrate setup was −194.0 ps at SS (TNS −533,035 ps) and −122.1 ps at FF before repair (top-12: −1,236.1 ps), hold −3.2 ps and −25.3 ps. The repair round took about 25 minutes: repair_design had mended 1,071 slew misses with 1,513 buffers before the route, and repair_timing resized 1,283 cells and added 127 buffers, leaving −153.2 ps at SS (TNS −463,972 ps, 9,139 endpoints) and −103.4 ps at FF, hold +21.4 ps at SS and −4.3 ps at FF after 22 hold buffers. The detailed route of this global route started at 16:17 from the frozen flow of commit c550e85.
+
+Two findings from the tree's database (scratch timing on placement parasitics, fullrate, SS):
+
+- Of the 7,912 violating endpoints, 7,427 are SRAM inputs, the worst −219.0 ps from lane 3's delay bank's falling-edge write_held register into wd_in[246] of its even bank: a half-cycle path. The falling edge reached that register 824 ps after the source edge, and the rising edge the SRAM 616 ps after it, along the same trunk, strip and pair tree. Each stage of the trunk is slower to fall than to rise where its input slew is large (250 ps at the west trunk buffer: 55.1 ps falling against 37.5 ps rising), and the mux's OR3x4 adds 30 ps more to the fall. Neither the clock tree stage nor repair looks at the tree's fall arrival.
+- Nine scan-in pins missed, the worst −243.4 ps: in each top chain the step from the last falling-edge flop into the first rising-edge one is a half-cycle path, which the timer checks at the core clock in the functional modes (the ASAP7 scan flops' SI checks have no condition on SE), and the serpentine order left such steps up to 433 um long. The top's chains now take their falling-edge part in the direction that ends nearer a rising-edge flop and start their rising-edge part at the nearest one (PLACE_SCAN_JOIN, commit fb8dba0). The partition keeps its order: its placement rebuilt bit-identical with the new script.
