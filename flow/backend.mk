@@ -30,8 +30,6 @@ export CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 export CTS_TRUNK_PARTITION := $(PARTITION)
 export CTS_TRUNK_CHAIN_BUFFER := BUFx4_ASAP7_75t_SL
 export CTS_TRUNK_CHAIN_LENGTH := 7
-# longest run of trunk wire between two of its buffers, in um
-export CTS_TRUNK_REPEATER_SPACING := 45
 # In shift mode the partition's converter inputs have a zero-cycle hold check at C0, and its scan_clk
 # insertion exceeds its core_clk insertion by 35 to 55 ps, so its scan_clk pin leads by four stages.
 # The pin is fed through its test clock gate (an AND2x4, about 25 ps at SS, a little more than one
@@ -39,7 +37,7 @@ export CTS_TRUNK_REPEATER_SPACING := 45
 export CTS_TRUNK_PIN_LEADS := scan_clk 5
 endif
 TOP_ONLY_SETTINGS := CTS_TRUNK_SCRIPT CTS_TRUNK_NET CTS_TRUNK_BUFFER CTS_TRUNK_PARTITION CTS_TRUNK_CHAIN_BUFFER \
-  CTS_TRUNK_CHAIN_LENGTH CTS_TRUNK_REPEATER_SPACING CTS_TRUNK_PIN_LEADS PDN_TOP_STRAP_PITCH PDN_FIELD_STRAP_PITCH FLOOR_PARTITION_OPEN_LAYER
+  CTS_TRUNK_CHAIN_LENGTH CTS_TRUNK_PIN_LEADS PDN_TOP_STRAP_PITCH PDN_FIELD_STRAP_PITCH FLOOR_PARTITION_OPEN_LAYER
 
 # routing
 CLOCK_LAYERS_dmx_lane := M4-M5

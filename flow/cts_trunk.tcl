@@ -56,24 +56,6 @@ proc trunk_buffer {name x y input} {
   return $net
 }
 
-# A run of trunk wire from (x0, y0) to (x1, y1), straight along the strip or up a channel, with a
-# repeater every CTS_TRUNK_REPEATER_SPACING at most. Each trunk buffer fed over 68 to 136 um of
-# unrepeated wire saw input slews of up to 250 ps in run top-13, where its fall delay exceeds its
-# rise delay by half (55.1 against 37.5 ps at the west trunk buffer), so the falling edge reached
-# the falling-edge registers about 200 ps later after the source edge than the rising edge reached
-# the SRAMs. Returns the net at the end of the run.
-proc trunk_run {name x0 y0 x1 y1 input} {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set repeaters [expr {int(ceil($length / double([dbu $::env(CTS_TRUNK_REPEATER_SPACING)]))) - 1}]
-  set net $input
-  for {set index 1} {$index <= $repeaters} {incr index} {
-    set share [expr {$index / double($repeaters + 1)}]
-    set net [trunk_buffer ${name}_repeater$index [expr {$x0 + $share * ($x1 - $x0)}] \
-      [expr {$y0 + $share * ($y1 - $y0)}] $net]
-  }
-  return $net
-}
-
 # Each pair of lanes is fed through the channel between its two partitions. The risers stand at
 # the bottom of the band over the partitions, under the middle of the pair's SRAM columns.
 set lane_boxes {}
@@ -89,36 +71,17 @@ for {set pair 0} {$pair < 4} {incr pair} {
   lappend riser_x [expr {([$west xMax] + [$east xMin]) / 2.0}]
 }
 
-# A root buffer beside the clock mux's output gate, which then drives one short net. From it two
-# buffers in the strip half way to the outer risers, one under each riser, then the riser, each
-# run of wire repeated.
-set root_driver ""
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set root_driver [$iterm getInst]
-  }
-}
-if {$root_driver eq ""} {
-  error "$trunk_name has no driver"
-}
-lassign [$root_driver getLocation] root_x -
-set root_out [trunk_buffer ${trunk_name}_root $root_x $strip_y $root_net]
-if {[$root_driver getGroup] ne "NULL"} {
-  [$root_driver getGroup] addInst [$trunk_block findInst ${trunk_name}_root_buffer]
-}
+# two buffers in the strip half way to the outer risers, one under each riser, then the riser
 set tap_nets {}
 set strip_nets {}
 foreach side {west east} first {0 2} {
   set x [expr {([lindex $riser_x $first] + [lindex $riser_x [expr {$first + 1}]]) / 2.0}]
-  set run [trunk_run ${trunk_name}_trunk_$side $root_x $strip_y $x $strip_y $root_out]
-  set side_net [trunk_buffer ${trunk_name}_trunk_$side $x $strip_y $run]
+  set side_net [trunk_buffer ${trunk_name}_trunk_$side $x $strip_y $root_net]
   foreach pair [list $first [expr {$first + 1}]] {
-    set pair_x [lindex $riser_x $pair]
-    set run [trunk_run ${trunk_name}_strip$pair $x $strip_y $pair_x $strip_y $side_net]
-    set strip_net [trunk_buffer ${trunk_name}_strip$pair $pair_x $strip_y $run]
+    set x [lindex $riser_x $pair]
+    set strip_net [trunk_buffer ${trunk_name}_strip$pair $x $strip_y $side_net]
     lappend strip_nets $strip_net
-    set run [trunk_run ${trunk_name}_pair$pair $pair_x $strip_y $pair_x $riser_y $strip_net]
-    lappend tap_nets [trunk_buffer ${trunk_name}_pair$pair $pair_x $riser_y $run]
+    lappend tap_nets [trunk_buffer ${trunk_name}_pair$pair $x $riser_y $strip_net]
   }
 }
 
