@@ -26,7 +26,13 @@ export CTS_HOLD_MARGIN := 10
 ifeq ($(LEVEL),dmx_top)
 export CTS_TRUNK_SCRIPT := flow/cts_trunk.tcl
 export CTS_TRUNK_NET := core_clk
-export CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+# The trunk's stages are inverters, four from the mux to each pair's tree and two to each
+# partition's chain, so that every sink keeps the clock's sense. A buffer falls slower than it rises
+# at SS, so a trunk of BUFx16f stages clocked the falling-edge registers about 200 ps later after
+# their edge than the SRAMs that their half-cycle paths feed; with inverters a fall and a rise
+# alternate (scratch runs top-14 and top-16 on one placement: TNS -570,413 and -418,661 ps at SS
+# after the tree, WNS -150.8 and -149.2 ps).
+export CTS_TRUNK_BUFFER := INVx13_ASAP7_75t_SL
 export CTS_TRUNK_PARTITION := $(PARTITION)
 export CTS_TRUNK_CHAIN_BUFFER := BUFx4_ASAP7_75t_SL
 export CTS_TRUNK_CHAIN_LENGTH := 7

@@ -71,7 +71,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
   lappend riser_x [expr {([$west xMax] + [$east xMin]) / 2.0}]
 }
 
-# two buffers in the strip half way to the outer risers, one under each riser, then the riser
+# two stages in the strip half way to the outer risers, one under each riser, then two up the riser:
+# with inverter stages an even number to every tap
 set tap_nets {}
 set strip_nets {}
 foreach side {west east} first {0 2} {
@@ -81,7 +82,8 @@ foreach side {west east} first {0 2} {
     set x [lindex $riser_x $pair]
     set strip_net [trunk_buffer ${trunk_name}_strip$pair $x $strip_y $side_net]
     lappend strip_nets $strip_net
-    lappend tap_nets [trunk_buffer ${trunk_name}_pair$pair $x $riser_y $strip_net]
+    set riser_net [trunk_buffer ${trunk_name}_riser$pair $x [expr {($strip_y + $riser_y) / 2.0}] $strip_net]
+    lappend tap_nets [trunk_buffer ${trunk_name}_pair$pair $x $riser_y $riser_net]
   }
 }
 
