@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to 13 come from the first review and rows A to D from a second review of the revised plan. Rows E to H were found by the runs, and the changes made for rows F and G were each reviewed on their own. Every fix below is in the specification and the interface manual. Results of the testbench runs named below are in the run records (Testbench and function checks).
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to 13 come from the first review and rows A to D from a second review of the revised plan. Rows E to J were found by the runs, and the changes made for rows F and G were each reviewed on their own. Every fix below is in the specification and the interface manual. Results of the testbench runs named below are in the run records (Testbench and function checks).
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,13 @@ The plan was reviewed before design work by working concrete cases through it an
      - serious
      - The mux is fenced into the south strip at the die's centre, below that channel and beside its clock pins (commit 38c2b70); after the tree of run top-11 core_clk latency is 420.3 to 705.7 ps at SS against 481.4 to 775.2 ps in top-8, and the worst setup after the tree went from −148.2 to −96.8 ps. Routing the clock nets ahead of the signal nets, or with a non-default rule on the trunk, is the next step if the routed tree still spreads.
      - scratch first pass top-8s (final.rpt and the routed clock net lengths), clock trees of runs top-10 and top-11 (top-11: −96.8 ps after the tree, core_clk latency 420.3 to 705.7 ps at SS); the flow's routed top has not run (open)
+   * - I
+     - The core_clk tree's falling edge lags its rising edge. The delay banks' write registers and the block buffers' write data registers change on the falling edge, so their paths into the SRAMs have half a cycle. The trunk's BUFx16f stages, each slower to fall than to rise at SS, and the mux's OR3x4 clocked those registers about 200 ps later after their edge than the rising edge reached the SRAMs: after the tree of run top-13, 7,427 of 7,912 violating endpoints were SRAM inputs, the worst −219.0 ps (scratch timing on placement parasitics). The flat clock check measures each register at its active edge, so the same lag counts as skew there. Found at run top-13's clock tree.
+     - serious
+     - The trunk is built of INVx13 stages, an even number to every tap, so that a fall and a rise alternate (commit add9c36): on one placement, TNS at SS after the tree went from −570,413 to −418,661 ps and SRAM inputs among the violating endpoints from 7,427 to 5,755 (scratch runs top-14 and top-16). Repeating the BUFx16f trunk every 45 um instead gained nothing (top-15). The falling edge still lags by about 205 ps, through the mux's OR3x4, the first inverter's 136 um of wire and the pair trees' buffers. The SRAMs' reads have 209 ps of setup slack and their inputs 347 ps of hold slack (top-14), which a later SRAM clock could use. Open.
+     - tree databases of scratch runs top-13 to top-16; no routed run with the inverter trunk yet
+   * - J
+     - Each top scan chain steps once from its falling-edge flops into its rising-edge ones, a half-cycle path that the timer checks at the core clock in the functional modes, since the ASAP7 scan flops' SI checks carry no condition on the scan enable. The placement's serpentine order left such steps up to 433 um long, and nine scan inputs missed setup, the worst −243.4 ps after the tree of run top-13. Found at run top-13's clock tree.
+     - moderate
+     - The top's chains take their falling-edge part in the direction that ends nearer a rising-edge flop and start their rising-edge part at the nearest one (PLACE_SCAN_JOIN, commit fb8dba0); the partition keeps its order and rebuilt its placement bit-identical. No scan input is among the violating endpoints after the tree of scratch run top-16.
+     - tree databases of runs top-13 and top-16; the scan shift simulation has not run on a netlist with the new order

@@ -440,3 +440,10 @@ Two findings from the tree's database (scratch timing on placement parasitics, f
 
 - Of the 7,912 violating endpoints, 7,427 are SRAM inputs, the worst −219.0 ps from lane 3's delay bank's falling-edge write_held register into wd_in[246] of its even bank: a half-cycle path. The falling edge reached that register 824 ps after the source edge, and the rising edge the SRAM 616 ps after it, along the same trunk, strip and pair tree. Each stage of the trunk is slower to fall than to rise where its input slew is large (250 ps at the west trunk buffer: 55.1 ps falling against 37.5 ps rising), and the mux's OR3x4 adds 30 ps more to the fall. Neither the clock tree stage nor repair looks at the tree's fall arrival.
 - Nine scan-in pins missed, the worst −243.4 ps: in each top chain the step from the last falling-edge flop into the first rising-edge one is a half-cycle path, which the timer checks at the core clock in the functional modes (the ASAP7 scan flops' SI checks have no condition on SE), and the serpentine order left such steps up to 433 um long. The top's chains now take their falling-edge part in the direction that ends nearer a rising-edge flop and start their rising-edge part at the nearest one (PLACE_SCAN_JOIN, commit fb8dba0). The partition keeps its order: its placement rebuilt bit-identical with the new script.
+
+The clock trunk's falling edge (scratch runs top-14 to top-16)
+---------------------------------------------------------------
+
+Run top-14 is top-13 placed again with the new chain order (commit fb8dba0, from top-13's power grid database). After the tree fullrate setup was −150.8 ps at SS (TNS −570,413 ps) and −107.1 ps at FF, hold +20.8 ps and +6.4 ps; its global route again left no overflow, with −259.3 ps at SS (TNS −507,759 ps) before repair. The tree databases of the next two runs start from top-14's placement, so the three compare on one placement.
+
+Along the path of the first finding above, the falling edge gains on the rising one at every stage of the trunk: the mux's OR3x4 by 30 ps and each BUFx16f stage by 7 to 32 ps, the more the larger its input slew and its wire, since a buffer falls slower than it rises at SS (BUFx16f_SL in the kit's tables, 20 ps input slew and 15 fF: 22.6 ps rising, 24.3 ps falling; the gap grows with slew and with a resistive load). Scratch run top-15 put a buffer beside the mux and a repeater every 45 um of trunk wire (commit 0ec3937). The trunk's slews fell to 12 to 30 ps, but the eleven stages to a pair tree gave back what the slews had cost: write_held's falling edge came 854 ps after its source edge, against 824 ps in top-13, and after the tree setup read −164.6 ps at SS (TNS −602,631 ps), so the change was reverted (commit ab835c0). Scratch run top-16 built the trunk of INVx13 stages instead, with a second stage up each riser, so that every path has an even number of inverters and a fall and a rise alternate: −149.2 ps at SS (TNS −418,661 ps), −92.8 ps at FF, hold +15.0 ps and +7.8 ps, and the path above −178.0 ps. Of 6,863 violating endpoints there (placement parasitics, scan enable free), 5,755 are SRAM inputs (7,427 of 7,912 in top-13), 843 are registers behind the compensator return ports, whose budgets count from the tree's mean arrival (271 in top-13), and none is a scan input. The inverter trunk is now the flow's (commit add9c36). The falling edge still reaches write_held about 205 ps after its source edge where the rising edge reaches the SRAM 630 ps after, through the mux's OR3x4, the first inverter's 136 um of wire and the buffers of the pair trees; the SRAMs' reads have 209 ps of setup slack and their inputs 347 ps of hold slack in top-14, room that a later SRAM clock could use.
