@@ -4,7 +4,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off, the top is not.** The partition dmx_lane has been routed to GDS, and its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable), with slack in all three modes (+3.5 ps setup, +6.1 ps hold), power (20.63 mW) and IR drop (0.236%) among them. Its power and IR drop could be judged once the top gated each partition's scan_clk pin with test_mode (review row F). The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. The top has been routed and signed off once only as a scratch pass (top-8s: top-8's global route detailed-routed to 20 violations, no repair at global route, sign-off without drc), which showed the clock tree coming apart in routing (core_clk skew 495.3 ps at SS), the test_mode net unbuffered, and IR drop of 4.40% on VDD and 10.28% on VSS against 2.5%. Its floorplan has been corrected for three of the causes (SRAM stacks apart, clock mux fenced into the strip, rows clear of the macro halos) in run top-11, which has its clock tree with −96.8 ps of setup at SS, all on review row E's paths; the flow's own route of the top has not run to the end (see Open). Run top-12 (PLL pin buffers and a buffered test_mode) stopped at global route with 1,435 units of overflow against the flow's limit of 1,000, mostly on M6 over partitions 2 to 6, after 3 h 34 min; its setup on global-route parasitics was −1,236.1 ps at SS before repair.
+**Status: the partition is signed off, the top is not.** The partition dmx_lane has been routed to GDS, and its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable), with slack in all three modes (+3.5 ps setup, +6.1 ps hold), power (20.63 mW) and IR drop (0.236%) among them. Its power and IR drop could be judged once the top gated each partition's scan_clk pin with test_mode (review row F). The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. The top has been routed and signed off once only as a scratch pass (top-8s: top-8's global route detailed-routed to 20 violations, no repair at global route, sign-off without drc), which showed the clock tree coming apart in routing (core_clk skew 495.3 ps at SS), the test_mode net unbuffered, and IR drop of 4.40% on VDD and 10.28% on VSS against 2.5%. Its floorplan has been corrected for three of the causes (SRAM stacks apart, clock mux fenced into the strip, rows clear of the macro halos) in run top-11, which has its clock tree with −96.8 ps of setup at SS, all on review row E's paths; the flow's own route of the top has not run to the end (see Open). Run top-12 (PLL pin buffers and a buffered test_mode) stopped at global route with 1,435 units of overflow against the flow's limit of 1,000, mostly on M6 over partitions 2 to 6, after 3 h 34 min; its setup on global-route parasitics was −1,236.1 ps at SS before repair. That overflow was the global router's model: it halves M6 over any macro obstruction on M5. The top now reads a routing view of the partition with M5 blocked by the top itself (specification, Routing), and run top-13's global route took 9 minutes with no overflow and read −194.0 ps at SS before repair and −153.2 ps after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,9 +21,10 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 | Setup, fullrate, SS, dmx_top, SRAM enables unshared | 0 ps | −148.2 ps after the clock tree, on placement parasitics, all on review row E's paths (lane 7's converter inputs, lanes 0 and 1's outputs) | top-8 |
 | Setup, fullrate, SS, dmx_top, corrected floorplan | 0 ps | −96.8 ps after the clock tree, on placement parasitics, all on review row E's paths (lanes 0 and 1's outputs, lanes 6 and 7's converter inputs) | top-11 |
 | Hold after the tree, dmx_top | 0 ps | +9.0 ps at FF (fullrate), +10.0 ps in shift after repair | top-11 |
-| Global route overflow, dmx_top | 0 | 788 units at 30 iterations, mostly M6 over partitions 2 to 6 (2,861 on top-6 at five, 53,035 on cts-4 with the old pins and settings) | top-8 and top-9 (the same), the flow's global route |
+| Global route overflow, dmx_top | 0 | 0 units, 8 min 57 s (1,435 units in 3 h 34 min on top-12 before the partition's routing view) | top-13, the flow's global route |
+| Setup on global-route parasitics after repair, dmx_top | 0 ps | −153.2 ps at SS (TNS −463,972 ps), −103.4 ps at FF; hold +21.4 ps at SS, −4.3 ps at FF | top-13 |
 | Detailed route of the top's global route, dmx_top | 0 violations | 20 after 57 iterations, all M4 spacing at abutted SRAMs (2 h 32 min, 33 GB, eight threads); the overflow itself routed | scratch route of top-8's global route |
-| Setup on global-route parasitics, dmx_top | | −1,065.1 ps at SS, before repair | top-9 |
+| Setup on global-route parasitics, dmx_top | | −194.0 ps at SS before repair (−1,236.1 ps on top-12, −1,065.1 ps on top-9) | top-13 |
 | Scratch first pass of the top, sign-off without drc | SIGNOFF PASS | fails slack (−547.6 ps setup on registers, −1,011.4 ps on outputs, −175.3 ps hold at SS), electrical (885 slew misses, test_mode 3.06 ns), clocks (untreed pll branches, port skew 121.5 ps) and ir; passes placement, structure, grid, crossings, LVS, macros, parasitics, corners, power, sdc, constrained, exceptions; routing fails only on the 20 SRAM spacing violations | top-8s (scratch) |
 | core_clk after routing, dmx_top | 100 ps skew, 595 ps insertion | 670.7 to 1,166.0 ps at SS (skew 495.3 ps) | top-8s (scratch) |
 | Power, dmx_top, workload | | 427.6 mW (TT, fullrate; SRAMs and partitions by their views) | top-8s (scratch) |
@@ -73,9 +74,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top's routing (review rows G and H). The flow's global route of the top (30 iterations, about 2 h 50 min on this machine) leaves 749 units of overflow in its report, most of it on M6 over the partitions, which the global router counts at half its tracks where M5 below is blocked (its transition-layer rule, OpenROAD issue 4786). A scratch detailed route of that global route routed all of it and stopped at 20 M4 spacing violations between abutted SRAMs (runs/top.rst), so the flow now hands up to 1,000 units to the detailed router at the top, and the SRAMs of a column now stand 1.104 um apart. The flow's own detailed route, ECO, GDS and sign-off of the top have not run: top-9's global route repeated top-8's and was stopped in its repair round, and top-11 (the corrected floorplan) has its clock tree only. The top's detailed route took 2.5 hours and 33 GB on eight threads in the scratch route, so it cannot share the machine with another route.
+- The top's routing (review rows G and H). The global router counted M6 over the partitions at half its tracks where the hand-off LEF blocks M5 (its transition-layer rule), which made the overflow of runs top-8 to top-12. With the partition's routing view (commit c550e85) run top-13's global route left none. Its detailed route is the flow's first of the top (runs/top.rst); the top's detailed route took 2.5 hours and 33 GB on eight threads in the scratch route of top-8, so it cannot share the machine with another route.
 - The top's clocks after routing (review row H). In the scratch pass core_clk reached the top's registers 670.7 to 1,166.0 ps after the mux at SS (495.3 ps of skew, 504.6 ps worst clock-pin slew): the placer had put the clock mux in the channel between partitions 3 and 4, and the root net detoured 771 um through the congested channel mouth. The mux is now fenced into the south strip (top-11: core_clk latency 420.3 to 705.7 ps at SS after the tree, against 481.4 to 775.2 ps in top-8). Whether the trunk and the lane clocks now route without detours, or need routing ahead of the signal nets, is not yet known.
-- The top's global route in run top-12 left 1,435 units of overflow, over the flow's limit of 1,000, and took 3 h 34 min, so a pass of the top no longer fits one session. Whether the detailed router finishes that route is not known. A scratch route with -resistance_aware read −715.5 ps against −1,236.1 ps before repair, with more M6 overflow (runs/top.rst).
+- The core_clk tree's falling edge lags its rising edge at SS (review row I): each buffer falls slower than it rises, so the falling-edge registers that write the SRAMs were clocked about 200 ps later after their edge than the SRAMs, and SRAM inputs were 7,427 of 7,912 violating endpoints after top-13's tree. The trunk is now built of inverters (TNS −570,413 → −418,661 ps at SS after the tree on one placement, scratch runs top-14 and top-16); the rest of the lag is still open. Run top-17 takes this flow through global route for the next pass.
 - The clock mux's PLL branches now have a buffer at each pin, and test_mode is buffered by the clock tree stage (run top-12). Sign-off has not seen either yet.
 - The top's power and drop count each partition at its own sign-off run's 20.63 mW only when that run's report is present. The scratch pass had none, so its 427.6 mW and 4.40% left the partitions out. With 20.63 mW on each partition, the estimate for the new grid reads 3.90% on VDD and 3.78% on VSS.
 - The top's IR drop read 4.40% on VDD and 10.28% on VSS (limit 2.5%) in the scratch pass, fed at the specification's 1,000 points; the worst VSS point is a buffer in the first row above partition 1, at (109.5, 122.0) um, whose VSS rail lay on the partition halo's edge where the M5 straps do not reach, so it was fed along M2 from the channels; the rows now stop one row short of every macro halo, so that the straps reach the outermost rails (scratch power grid; no IR run since). The worst VDD point is a BUFx16f repeater in the channel between partitions 5 and 6 at (410.6, 29.4) um, where the 10 um channel had one M5 strap of each net (VDD at x = 407.2 um). The top's M5 straps now stand 2.7 um apart outside the SRAMs, with more between the SRAM columns, and an estimate on top-12's placed database after the tree reads 1.87% on VDD and 1.79% on VSS against 3.57% and 3.55% before (specification, Power); the ir check has not run on a routed top with this grid.
