@@ -168,7 +168,12 @@ $(D)/8_eco.odb: $(STAMPS)/eco.md5
 
 # The technology file's LEF paths count from the DEF's folder, and a wrong one drops every via with
 # only a warning, so the file is written beside the DEF and any warning fails the stage, except the
-# units and the empty SRAM cells.
+# units, the empty SRAM cells and, at the top, the routing blockages over the partitions' M5, which
+# are no layout (the DEF's blockages on FLOOR_PARTITION_OPEN_LAYER).
+STREAM_ALLOWED := DEF UNITS does not match reader DBU\|Matches GDS_ALLOW_EMPTY
+ifeq ($(LEVEL),$(TOP))
+STREAM_ALLOWED := $(STREAM_ALLOWED)\|No mapping for layer '$(FLOOR_PARTITION_OPEN_LAYER)', purpose 'BLK'
+endif
 FINAL_VIEWS := $(D)/9_final.odb $(D)/final.odb $(D)/final.def $(D)/final.v $(D)/final.gds
 
 $(FINAL_VIEWS) &: $(STAMPS)/finish.md5
@@ -178,7 +183,7 @@ $(FINAL_VIEWS) &: $(STAMPS)/finish.md5
 	klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(D)/final.def -rd in_files="$(LAYOUT_GDS_$(LEVEL))" \
 	  -rd seal_file="" -rd out_file=$(D)/final.gds -rd tech_file=$(D)/final.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/9_stream.log
-	@! grep -v "DEF UNITS does not match reader DBU\|Matches GDS_ALLOW_EMPTY" $(LOGS)/9_stream.log | grep -i "warning\|error"
+	@! grep -v "$(STREAM_ALLOWED)" $(LOGS)/9_stream.log | grep -i "warning\|error"
 
 # A picture of the last global route's congestion report over the floorplan, for the run records.
 .PHONY: congestion-map
