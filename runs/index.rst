@@ -270,5 +270,55 @@ Every run below was made on this machine from the commit that its record names, 
      - 1,435
      - −
      - −
+   * - top-13
+     - dmx_top, the partition's routing view (commit c550e85), new M5 straps
+     - sign-off (SIGNOFF FAIL: slack, clocks, electrical, ir; macros mended in the configuration)
+     - −161.0 after the tree; −153.2 at global route after repair; −180.2 routed after the ECO (sign-off)
+     - −371,065 (after the ECO)
+     - −104.2 (after the ECO)
+     - −30.4 (sign-off)
+     - 0
+     - 0 router violations, drc passes
+     - 12,417.7 (79,063 cells)
+   * - top-14
+     - dmx_top, top-13 with the nearest-flop chain order (commit fb8dba0)
+     - global route (scratch)
+     - −150.8 after the tree; −259.3 at global route before repair
+     - −570,413 after the tree
+     - −
+     - +6.4 after the tree
+     - 0
+     - −
+     - −
+   * - top-15
+     - dmx_top, top-14's placement with a repeated BUFx16f trunk (commit 0ec3937, reverted)
+     - clock tree (scratch)
+     - −164.6 after the tree
+     - −602,631
+     - −
+     - +9.7
+     - −
+     - −
+     - −
+   * - top-16
+     - dmx_top, top-14's placement with an inverter trunk (the change of commit add9c36)
+     - clock tree (scratch)
+     - −149.2 after the tree
+     - −418,661
+     - −
+     - +7.8
+     - −
+     - −
+     - −
+   * - top-17
+     - dmx_top, top-14's placement with the flow of commit add9c36
+     - global route (detailed route stopped at 15 minutes)
+     - −149.2 after the tree; −191.7 at global route after repair
+     - −294,433 at global route
+     - −
+     - +10.0 at global route
+     - 0
+     - −
+     - −
 
 Records: lane.rst (the partition from first placement to the routed layout), top.rst (the top's placements, clock trees and first global route), bench.rst (the testbench and the sign-off function checks).

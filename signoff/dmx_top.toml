@@ -26,9 +26,11 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.sv"]
 
+# The top is laid out with the partition's routing view, whose M5 obstruction covers only its pin
+# bands; the top's own routing blockages cover the rest of its M5 (specification, Routing).
 [[macro]]
 name = "dmx_lane"
-lef = "build/dmx_lane/dmx_lane.lef"
+lef = "build/dmx_lane/dmx_lane_route.lef"
 gds = "build/dmx_lane/final.gds"
 lib = { slow = "build/dmx_lane/dmx_lane_SS.lib", typical = "build/dmx_lane/dmx_lane_TT.lib", fast = "build/dmx_lane/dmx_lane_FF.lib" }
 

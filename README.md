@@ -4,7 +4,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off, the top is not.** The partition dmx_lane has been routed to GDS, and its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable), with slack in all three modes (+3.5 ps setup, +6.1 ps hold), power (20.63 mW) and IR drop (0.236%) among them. Its power and IR drop could be judged once the top gated each partition's scan_clk pin with test_mode (review row F). The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. The top has been routed and signed off once only as a scratch pass (top-8s: top-8's global route detailed-routed to 20 violations, no repair at global route, sign-off without drc), which showed the clock tree coming apart in routing (core_clk skew 495.3 ps at SS), the test_mode net unbuffered, and IR drop of 4.40% on VDD and 10.28% on VSS against 2.5%. Its floorplan has been corrected for three of the causes (SRAM stacks apart, clock mux fenced into the strip, rows clear of the macro halos) in run top-11, which has its clock tree with −96.8 ps of setup at SS, all on review row E's paths; the flow's own route of the top has not run to the end (see Open). Run top-12 (PLL pin buffers and a buffered test_mode) stopped at global route with 1,435 units of overflow against the flow's limit of 1,000, mostly on M6 over partitions 2 to 6, after 3 h 34 min; its setup on global-route parasitics was −1,236.1 ps at SS before repair. That overflow was the global router's model: it halves M6 over any macro obstruction on M5. The top now reads a routing view of the partition with M5 blocked by the top itself (specification, Routing), and run top-13's global route took 9 minutes with no overflow and read −194.0 ps at SS before repair and −153.2 ps after it.
+**Status: the partition is signed off; the top is routed to GDS by the flow and fails sign-off on slack, clocks, electrical and IR drop.** The partition dmx_lane has been routed to GDS, and its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable), with slack in all three modes (+3.5 ps setup, +6.1 ps hold), power (20.63 mW) and IR drop (0.236%) among them. Its power and IR drop could be judged once the top gated each partition's scan_clk pin with test_mode (review row F). The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. The top has been routed and signed off once only as a scratch pass (top-8s: top-8's global route detailed-routed to 20 violations, no repair at global route, sign-off without drc), which showed the clock tree coming apart in routing (core_clk skew 495.3 ps at SS), the test_mode net unbuffered, and IR drop of 4.40% on VDD and 10.28% on VSS against 2.5%. Its floorplan has been corrected for three of the causes (SRAM stacks apart, clock mux fenced into the strip, rows clear of the macro halos) in run top-11, which has its clock tree with −96.8 ps of setup at SS, all on review row E's paths; the flow's own route of the top has not run to the end (see Open). Run top-12 (PLL pin buffers and a buffered test_mode) stopped at global route with 1,435 units of overflow against the flow's limit of 1,000, mostly on M6 over partitions 2 to 6, after 3 h 34 min; its setup on global-route parasitics was −1,236.1 ps at SS before repair. That overflow was the global router's model: it halves M6 over any macro obstruction on M5. The top now reads a routing view of the partition with M5 blocked by the top itself (specification, Routing), and run top-13's global route took 9 minutes with no overflow and read −194.0 ps at SS before repair and −153.2 ps after it. Top-13 then routed with no violation (1 h 28 min), went through the ECO to GDS, and its whole sign-off run in all three modes passed routing, drc, lvs, crossings, power, sdc and the function checks and failed slack (−180.2 ps setup, −30.4 ps hold), clocks (port skew 71.6 ps), electrical (scan-in slews) and IR drop (3.83%); each miss stands in signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,6 +25,12 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 | Setup on global-route parasitics after repair, dmx_top | 0 ps | −153.2 ps at SS (TNS −463,972 ps), −103.4 ps at FF; hold +21.4 ps at SS, −4.3 ps at FF | top-13 |
 | Detailed route of the top's global route, dmx_top | 0 violations | 20 after 57 iterations, all M4 spacing at abutted SRAMs (2 h 32 min, 33 GB, eight threads); the overflow itself routed | scratch route of top-8's global route |
 | Setup on global-route parasitics, dmx_top | | −194.0 ps at SS before repair (−1,236.1 ps on top-12, −1,065.1 ps on top-9) | top-13 |
+| Sign-off of the routed top, all three modes | SIGNOFF PASS | FAIL: 24 checks pass (routing with 0 violations, drc, lvs, crossings, grid, power, sdc, constrained, exceptions, bench, coverage, mutants, gatesim); fails slack, clocks, electrical, ir; macros mended in the configuration since (passes alone) | top-13, sign-off |
+| Setup, fullrate, SS, dmx_top, routed | 0 ps | −180.2 ps after the ECO, 7,138 of 42,743 endpoints (SRAM inputs behind falling-edge registers, review row I); outputs −122.8 ps (row E) | top-13, sign-off |
+| Hold, dmx_top, routed | 0 ps | −30.4 ps at FF on 50 scan-in pins, −8.0 ps at SS on 3 return inputs | top-13, sign-off |
+| Port skew, dmx_top, routed | 41.7 ps | 71.6 ps at SS, 742 of 4,128 port registers outside | top-13, sign-off |
+| Static IR drop, dmx_top, routed | 2.5% | 3.83% VDD, 3.72% VSS (partitions at 20.63 mW each) | top-13, sign-off |
+| Power, dmx_top, workload, routed | | 572.3 mW (TT, fullrate; partitions at their run's 20.63 mW, SRAMs by their views) | top-13, sign-off |
 | Scratch first pass of the top, sign-off without drc | SIGNOFF PASS | fails slack (−547.6 ps setup on registers, −1,011.4 ps on outputs, −175.3 ps hold at SS), electrical (885 slew misses, test_mode 3.06 ns), clocks (untreed pll branches, port skew 121.5 ps) and ir; passes placement, structure, grid, crossings, LVS, macros, parasitics, corners, power, sdc, constrained, exceptions; routing fails only on the 20 SRAM spacing violations | top-8s (scratch) |
 | core_clk after routing, dmx_top | 100 ps skew, 595 ps insertion | 670.7 to 1,166.0 ps at SS (skew 495.3 ps) | top-8s (scratch) |
 | Power, dmx_top, workload | | 427.6 mW (TT, fullrate; SRAMs and partitions by their views) | top-8s (scratch) |
@@ -38,8 +44,8 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 | Coverage | 90% of lines and branches | top 97.9% and 98.1%, partition 99.1% and 98.5% | bench-4 |
 | Partition utilization | 62% | 61.2% with the repair allowance, 55.7% placed, 58.1% routed | lane-5 |
 | Top outline | 3:2, channels at most 10 um | 544.8 x 363.2 um (1.500), channels 10.0 um | top-1 |
-| SLVT share | at most 35% of cells | dmx_lane 1.6%, dmx_top 0.9% (placed) | lane-4, top-2 |
-| Scan chains | at most 1,000 flops | dmx_lane 8 chains of 127 to 901, dmx_top 16 of its own of 409 to 903 and 80 at its pins; all 80 shift their pattern through in simulation (top-12's clock tree netlist with the routed partition, 9.5 minutes in Icarus) | lane-4, top-12, check-scan-shift |
+| SLVT share | at most 35% of cells | dmx_lane 1.6%, dmx_top 17.5% of 79,063 cells (routed, after the ECO's swaps) | lane-4, top-13 (check-slvt) |
+| Scan chains | at most 1,000 flops | dmx_lane 8 chains of 127 to 901, dmx_top 16 of its own of 409 to 903 and 80 at its pins; all 80 shift their pattern through in simulation (top-13's final netlist with the routed partition, 2,100 cycles in 546 s) | lane-4, top-13, check-scan-shift |
 | 30 rate switches under traffic | no core_clk pulse under 416.7 ps, every lane relocks | shortest pulse 416.667 ps, 240 of 240 relocks (top's synthesized netlist with the routed partition) | check-rate-switch |
 | Cell count, dmx_lane | 24,000 planned | 21,769 after synthesis (9% under) | lane-3 |
 | Cell count, dmx_top own | 16,000 planned | 43,830 after synthesis (2.7 times) | top-1 |
@@ -74,15 +80,15 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top's routing (review rows G and H). The global router counted M6 over the partitions at half its tracks where the hand-off LEF blocks M5 (its transition-layer rule), which made the overflow of runs top-8 to top-12. With the partition's routing view (commit c550e85) run top-13's global route left none. Its detailed route is the flow's first of the top (runs/top.rst); the top's detailed route took 2.5 hours and 33 GB on eight threads in the scratch route of top-8, so it cannot share the machine with another route.
-- The top's clocks after routing (review row H). In the scratch pass core_clk reached the top's registers 670.7 to 1,166.0 ps after the mux at SS (495.3 ps of skew, 504.6 ps worst clock-pin slew): the placer had put the clock mux in the channel between partitions 3 and 4, and the root net detoured 771 um through the congested channel mouth. The mux is now fenced into the south strip (top-11: core_clk latency 420.3 to 705.7 ps at SS after the tree, against 481.4 to 775.2 ps in top-8). Whether the trunk and the lane clocks now route without detours, or need routing ahead of the signal nets, is not yet known.
+- The top's first routed pass (run top-13) fails sign-off on slack, clocks, electrical and IR drop (signoff/pending, runs/top.rst). Its flow was that of commit c550e85 with the stream filter of commit 314582f; the flow has since gained the nearest-flop chain order (review row J) and the inverter trunk (row I), which run top-17 takes through global route. Top-17's detailed route was stopped to keep memory for the sign-off run and starts again from its saved global route. The flat timing and flat clock checks and the netlist rate-switch run have not run on top-13's final netlists.
+- The top's clocks after routing (review row H). In the scratch pass top-8s core_clk reached the top's registers 670.7 to 1,166.0 ps after the mux at SS (495.3 ps of skew). The mux is now fenced into the south strip, and in run top-13's sign-off the clock tree held together in routing except at the compensator ports: 742 of 4,128 port registers lie outside the 41.7 ps window (71.6 ps at SS), and the ring master's seven registers see 138.9 ps of clock slew at TT. The flat clock check has not run on top-13.
 - The core_clk tree's falling edge lags its rising edge at SS (review row I): each buffer falls slower than it rises, so the falling-edge registers that write the SRAMs were clocked about 200 ps later after their edge than the SRAMs, and SRAM inputs were 7,427 of 7,912 violating endpoints after top-13's tree. The trunk is now built of inverters (TNS −570,413 → −418,661 ps at SS after the tree on one placement, scratch runs top-14 and top-16); the rest of the lag is still open. Run top-17 takes this flow through global route for the next pass.
-- The clock mux's PLL branches now have a buffer at each pin, and test_mode is buffered by the clock tree stage (run top-12). Sign-off has not seen either yet.
+- The clock mux's PLL branches have a buffer at each pin, and test_mode is buffered by the clock tree stage: top-13's sign-off found no slew or capacitance miss on either (its electrical misses are scan inputs and one hold buffer).
 - The top's power and drop count each partition at its own sign-off run's 20.63 mW only when that run's report is present. The scratch pass had none, so its 427.6 mW and 4.40% left the partitions out. With 20.63 mW on each partition, the estimate for the new grid reads 3.90% on VDD and 3.78% on VSS.
-- The top's IR drop read 4.40% on VDD and 10.28% on VSS (limit 2.5%) in the scratch pass, fed at the specification's 1,000 points; the worst VSS point is a buffer in the first row above partition 1, at (109.5, 122.0) um, whose VSS rail lay on the partition halo's edge where the M5 straps do not reach, so it was fed along M2 from the channels; the rows now stop one row short of every macro halo, so that the straps reach the outermost rails (scratch power grid; no IR run since). The worst VDD point is a BUFx16f repeater in the channel between partitions 5 and 6 at (410.6, 29.4) um, where the 10 um channel had one M5 strap of each net (VDD at x = 407.2 um). The top's M5 straps now stand 2.7 um apart outside the SRAMs, with more between the SRAM columns, and an estimate on top-12's placed database after the tree reads 1.87% on VDD and 1.79% on VSS against 3.57% and 3.55% before (specification, Power); the ir check has not run on a routed top with this grid.
-- Review row E (serious, open): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die, which the converter window, the 350 ps lane clock insertion limit and the top's 37% output share do not allow at the estimated wire delays. After the tree of run top-11, lanes 0 to 5's converter paths meet setup and lanes 6 and 7 miss by 24.7 and 61.8 ps, lanes 0 and 1's outputs by 96.8 ps (placement parasitics; top-8: lanes 5 to 7 by 27.1, 90.8 and 148.2 ps, outputs by 148.2 ps). The scratch routed pass without repair at global route read −547.6 ps on lane 5 and −1,011.4 ps on lane 0's outputs, so the routed figures are still to come.
+- The top's IR drop read 3.83% on VDD and 3.72% on VSS in run top-13's sign-off (limit 2.5%; 4.40% and 10.28% in the scratch pass top-8s before the rows stopped short of the halos and the M5 straps were doubled), with each partition at its own run's 20.63 mW. The worst points lie inside partitions 5 and 2, halfway up, where the partitions' M5 straps are fed from the top's M6 straps every 10.8 um; the partition alone reads 0.24%.
+- Review row E (serious, open): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. In run top-13's sign-off, routed, the outputs miss by 122.8 ps at SS (342 of 4,147, lanes 0 and 1) and lane 7's converter inputs by 119.8 ps at TT and 114.9 ps at FF; before the partition's routing view the scratch routed pass had read −1,011.4 ps on the outputs.
 - The top's core_clk tree from run cts-4 measured 125.1 ps of flat skew against 100 ps, an estimate before routing, and the routed scratch pass 495.3 ps (row H). The flat check has not run on a routed top from the flow.
-- RTL freeze is not declared: row E still calls for a change of plan at the top, and the top's routing has not run far enough to show what else it calls for. Row F is closed by the test clock gates, and the SRAM enable registers that synthesis shared between the eight block buffers (−220.3 ps in run top-7) are now kept one to an instance by the synthesis script, with no RTL change.
+- RTL freeze is not declared: row E still calls for a change of plan at the top (moving the capture point or the output register, which the specification's latency budget does not allow now), and rows I and J are being mended in the flow without an RTL change.
 - Mutants: two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release; five of the control draw (15 of 20).
 - The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The scan shift simulation of the top has run on the netlist of its clock tree stage, not yet on a routed top from the flow. The IR feed pattern now has its own check (make check-feed-pattern, seen to fail on a copy with a point removed and one with a point moved off its strap), which passes on top-11's power grid database and on top-7's, and has not yet run on a routed top from the flow.
 - The plan's cell figures are off: the partition is 9% under 24,000 because the shift-add gain, not the skew shifter, dominates its size, and the top is 2.7 times the plan's 16,000 because of its 13,969 registers. The locked limits say 48,000 and 32,000 cells, twice the requirements' figures.
