@@ -6,6 +6,8 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 **Status: the partition is signed off; the top is routed to GDS by the flow and fails sign-off on slack, clocks, electrical and IR drop.** The partition dmx_lane has been routed to GDS, and its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable), with slack in all three modes (+3.5 ps setup, +6.1 ps hold), power (20.63 mW) and IR drop (0.236%) among them. Its power and IR drop could be judged once the top gated each partition's scan_clk pin with test_mode (review row F). The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates. The top has been routed and signed off once only as a scratch pass (top-8s: top-8's global route detailed-routed to 20 violations, no repair at global route, sign-off without drc), which showed the clock tree coming apart in routing (core_clk skew 495.3 ps at SS), the test_mode net unbuffered, and IR drop of 4.40% on VDD and 10.28% on VSS against 2.5%. Its floorplan has been corrected for three of the causes (SRAM stacks apart, clock mux fenced into the strip, rows clear of the macro halos) in run top-11, which has its clock tree with −96.8 ps of setup at SS, all on review row E's paths; the flow's own route of the top has not run to the end (see Open). Run top-12 (PLL pin buffers and a buffered test_mode) stopped at global route with 1,435 units of overflow against the flow's limit of 1,000, mostly on M6 over partitions 2 to 6, after 3 h 34 min; its setup on global-route parasitics was −1,236.1 ps at SS before repair. That overflow was the global router's model: it halves M6 over any macro obstruction on M5. The top now reads a routing view of the partition with M5 blocked by the top itself (specification, Routing), and run top-13's global route took 9 minutes with no overflow and read −194.0 ps at SS before repair and −153.2 ps after it. Top-13 then routed with no violation (1 h 28 min), went through the ECO to GDS, and its whole sign-off run in all three modes passed routing, drc, lvs, crossings, power, sdc and the function checks and failed slack (−180.2 ps setup, −30.4 ps hold), clocks (port skew 71.6 ps), electrical (scan-in slews) and IR drop (3.83%); each miss stands in signoff/pending.
 
+Each figure names the run that made it, and runs/index.rst names each run's commit: the partition's sign-off figures come from run lane-9, the routed top's from run top-13 (the flow of commit c550e85, streamed with commit 314582f's filter).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, dmx_lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | lane-9, sign-off |
