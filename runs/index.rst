@@ -312,13 +312,13 @@ Every run below was made on this machine from the commit that its record names, 
      - −
    * - top-17
      - dmx_top, top-14's placement with the flow of commit add9c36
-     - global route (detailed route stopped at 15 minutes)
-     - −149.2 after the tree; −191.7 at global route after repair
-     - −294,433 at global route
-     - −
-     - +10.0 at global route
+     - GDS; sign-off of slack and electrical only
+     - −149.2 after the tree; −191.7 at global route after repair; −156.4 routed after the ECO (sign-off)
+     - −156,510 (after the ECO)
+     - −111.5 (after the ECO)
+     - −13.0 (sign-off, fullrate)
      - 0
-     - −
+     - 0 router violations
      - −
 
 Records: lane.rst (the partition from first placement to the routed layout), top.rst (the top's placements, clock trees and first global route), bench.rst (the testbench and the sign-off function checks).

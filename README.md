@@ -82,7 +82,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top's first routed pass (run top-13) fails sign-off on slack, clocks, electrical and IR drop (signoff/pending, runs/top.rst). Its flow was that of commit c550e85 with the stream filter of commit 314582f; the flow has since gained the nearest-flop chain order (review row J) and the inverter trunk (row I), which run top-17 takes through global route. Top-17's detailed route was stopped to keep memory for the sign-off run and starts again from its saved global route. The flat timing and flat clock checks and the netlist rate-switch run have not run on top-13's final netlists.
+- The top's first routed pass (run top-13) fails sign-off on slack, clocks, electrical and IR drop (signoff/pending, runs/top.rst). Its flow was that of commit c550e85 with the stream filter of commit 314582f; the flow has since gained the nearest-flop chain order (review row J) and the inverter trunk (row I), which run top-17 takes through global route. Top-17 then routed with no violation and reached GDS; a sign-off run of slack and electrical alone read −156.4 ps setup at SS (4,672 endpoints against top-13's 7,138) and −13.0 ps hold, with more scan-input slew misses (192 pins, review row J not yet mended by the new chain order) (runs/top.rst). The flat timing and flat clock checks and the netlist rate-switch run have not run on top-13's final netlists.
 - The top's clocks after routing (review row H). In the scratch pass top-8s core_clk reached the top's registers 670.7 to 1,166.0 ps after the mux at SS (495.3 ps of skew). The mux is now fenced into the south strip, and in run top-13's sign-off the clock tree held together in routing except at the compensator ports: 742 of 4,128 port registers lie outside the 41.7 ps window (71.6 ps at SS), and the ring master's seven registers see 138.9 ps of clock slew at TT. The flat clock check has not run on top-13.
 - The core_clk tree's falling edge lags its rising edge at SS (review row I): each buffer falls slower than it rises, so the falling-edge registers that write the SRAMs were clocked about 200 ps later after their edge than the SRAMs, and SRAM inputs were 7,427 of 7,912 violating endpoints after top-13's tree. The trunk is now built of inverters (TNS −570,413 → −418,661 ps at SS after the tree on one placement, scratch runs top-14 and top-16); the rest of the lag is still open. Run top-17 takes this flow through global route for the next pass.
 - The clock mux's PLL branches have a buffer at each pin, and test_mode is buffered by the clock tree stage: top-13's sign-off found no slew or capacitance miss on either (its electrical misses are scan inputs and one hold buffer).
