@@ -125,5 +125,5 @@ The plan was reviewed before design work by working concrete cases through it an
    * - J
      - Each top scan chain steps once from its falling-edge flops into its rising-edge ones, a half-cycle path that the timer checks at the core clock in the functional modes, since the ASAP7 scan flops' SI checks carry no condition on the scan enable. The placement's serpentine order left such steps up to 433 um long, and nine scan inputs missed setup, the worst −243.4 ps after the tree of run top-13. Found at run top-13's clock tree.
      - moderate
-     - The top's chains take their falling-edge part in the direction that ends nearer a rising-edge flop and start their rising-edge part at the nearest one (PLACE_SCAN_JOIN, commit fb8dba0); the partition keeps its order and rebuilt its placement bit-identical. No scan input is among the violating endpoints after the tree of scratch run top-16.
-     - tree databases of runs top-13 and top-16; the scan shift simulation has not run on a netlist with the new order
+     - The top's chains take their falling-edge part in the direction that ends nearer a rising-edge flop and start their rising-edge part at the nearest one (PLACE_SCAN_JOIN, commit fb8dba0); the partition keeps its order and rebuilt its placement bit-identical. No scan input is among the violating endpoints after the tree of scratch run top-16. The slew misses at scan inputs remain: routed, run top-17 had 192 pins over the 320 ps limit at SS, the worst a delay bank's scan input at 1.101 ns, on long steps between falling-edge flops that the join does not touch and that no stage after global route repairs. Open.
+     - tree databases of runs top-13 and top-16, sign-off runs of top-13 and top-17 (electrical); the scan shift simulation has not run on a netlist with the new order
