@@ -60,11 +60,11 @@ Each figure names the run that made it, and runs/index.rst names each run's comm
 | Partition utilization | 62% | 61.2% with the repair allowance, 55.7% placed, 58.1% routed | lane-5 |
 | Top outline | 3:2, channels at most 10 um | 544.8 x 363.2 um (1.500), channels 10.0 um | top-1 |
 | SLVT share | at most 35% of cells | dmx_lane 1.6%, dmx_top 10.6% of 79,543 cells (routed, after the ECO's swaps; top-13: 17.5%) | lane-4, top-18 (check-slvt) |
-| Scan chains | at most 1,000 flops | dmx_lane 8 chains of 127 to 901, dmx_top 16 of its own of 409 to 903 and 80 at its pins; all 80 shift their pattern through in simulation (top-18's final netlist with the routed partition, 2,100 cycles in 594 s; top-13 passed too) | lane-4, top-18, check-scan-shift |
-| 30 rate switches under traffic | no core_clk pulse under 416.7 ps, every lane relocks | shortest pulse 416.667 ps, 240 of 240 relocks (top-18's final netlist with the routed partition lane-9) | top-18, check-rate-switch |
-| Flat timing, routed top with the routed partition | 0 ps | setup −149.3 ps at SS (lanes 0 and 1's outputs, row E), −98.2 ps at FF (lane 7's converter input); hold −53.3 ps at FF on the return inputs, −76.4 ps in shift | top-18, check-flat-timing |
-| core_clk skew and insertion, flat, routed | 100 ps, 595 ps | 328.4 ps and 728.8 ps at SS in fullrate (SRAM clock pins, row I), 374.3 ps skew in shift | top-18, check-clock-tree |
-| lane_clk skew and insertion, flat, routed | 80 ps, 350 ps | skew 18.0 to 36.1 ps; insertion 163.0 to 339.2 ps on lanes 0 to 4, 446.9 to 512.8 ps on lanes 5 to 7 (row E) | top-18, check-clock-tree |
+| Scan chains | at most 1,000 flops | dmx_lane 8 chains of 127 to 901, dmx_top 16 of its own of 409 to 903 and 80 at its pins; all 80 shift their pattern through in simulation (top-23's final netlist with the routed partition, 2,100 cycles in 531 s; top-18 and top-13 passed too) | lane-4, top-23, check-scan-shift |
+| 30 rate switches under traffic | no core_clk pulse under 416.7 ps, every lane relocks | shortest pulse 416.667 ps, 240 of 240 relocks, 0 words out of order (top-23's final netlist with the routed partition lane-9; top-18 passed too) | top-23, check-rate-switch |
+| Flat timing, routed top with the routed partition | 0 ps | setup −237.9 ps at SS (lane 0's outputs, row E), −124.3 ps at FF (lane 7's converter input); hold −44.0 ps at FF on the return inputs (635 endpoints), −55.0 ps in shift on scan inputs (top-18: −149.3, −53.3 and −76.4 ps) | top-23, check-flat-timing |
+| core_clk skew and insertion, flat, routed | 100 ps, 595 ps | 730.4 ps insertion at SS in fullrate (an SRAM clock pin, row I), 379.3 ps skew in shift (top-18: 728.8 and 374.3 ps) | top-23, check-clock-tree |
+| lane_clk skew and insertion, flat, routed | 80 ps, 350 ps | skew 18.0 to 36.9 ps; insertion 163.3 to 345.3 ps on lanes 0 to 4, 430.3 to 516.1 ps on lanes 5 to 7 (row E) | top-23, check-clock-tree |
 | Cell count, dmx_lane | 24,000 planned | 21,769 after synthesis (9% under) | lane-3 |
 | Cell count, dmx_top own | 16,000 planned | 43,830 after synthesis (2.7 times) | top-1 |
 | Static IR drop, dmx_top | 2.5% | 4.40% VDD, 10.28% VSS, fed at the specification's 1,000 points | top-8s (scratch) |
@@ -104,7 +104,7 @@ Each item below is also a row of signoff/pending, a row of the review table or a
 - Review row I: the falling edge of core_clk still lags its rising edge at SS after the inverter trunk; run top-18 clocks the SRAMs later instead (CTS_MACRO_DELAY): after its tree, 563 of 1,785 violating endpoints were SRAM inputs (top-13: 7,427 of 7,912; placement parasitics, scan enable free).
 - The compensator port registers' clock (review rows H and I): 569 of 4,128 outside the 41.7 ps window in top-18's sign-off (77.0 ps), whole leaves of pair 3 early and of pair 2 late once routed. Leaf moves planned on top-18's routed timing left none outside on an estimate, but the routed ECO round that carried them, with the slew, capacitance and hold repairs, did not finish its detailed route (DRT-1231 on unchanged registers' scan pins, branch s10-eco), so it is not in the flow. The slew, capacitance, clock slew and hold misses of top-18 are open for the same reason.
 - IR drop at the top (review row 12) passes with 0.05% to spare: 2.45% and 2.28% in top-18's sign-off with feed points every 20 um (3.83% and 3.72% in top-13's at 40 um). One M6 pair centred on the partitions' pin middles reads 1.77% and 1.78% in a drop estimate; it is in the flow since commit 902baed (runs top-21 to top-23), and no routed ir check of it has run yet.
-- Flat checks of the routed top-18 with lane-9 fail. Flat timing reads −149.3 ps of setup at SS (the outputs of review row E) and −53.3 ps of hold at FF on the compensator return inputs (960 endpoints), worse than the top's own sign-off (−21.4 ps). The flat sessions read one extraction at both corners, where sign-off extracts each corner, and take core_clk's mean arrival, from which the port budgets count, over the partitions' registers too; which of the two makes the difference was not traced. The flat clock check fails core_clk insertion (728.8 ps against 595 ps) and skew (328.4 ps in fullrate against 100 ps), both from the SRAMs' deliberate clock delay of review row I, and lane_clk5 to 7 insertion (446.9 to 512.8 ps against 350 ps, row E). The netlist rate-switch check passes on top-18's final netlist.
+- Flat checks of the routed top-23 with lane-9 fail (top-18's failed the same way). Flat timing reads −237.9 ps of setup at SS (the outputs of review row E) and −44.0 ps of hold at FF on the compensator return inputs (635 endpoints), worse than the top's own sign-off (−0.6 ps at TT on one of them). The flat sessions read one extraction at both corners, where sign-off extracts each corner, and take core_clk's mean arrival, from which the port budgets count, over the partitions' registers too; which of the two makes the difference was not traced. The flat clock check fails core_clk insertion (730.4 ps against 595 ps) and skew (379.3 ps in shift against 100 ps), both from the SRAMs' deliberate clock delay of review row I, and lane_clk5 to 7 insertion (430.3 to 516.1 ps against 350 ps, row E). The scan shift simulation and the netlist rate-switch check pass on top-23's final netlists.
 - Mutants: two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release; four of the control draw (16 of 20), all in the status crossing of the ring nodes, where a read still returns a whole snapshot at most one handshake round older or newer and the interface manual bounds a status read only as about 20 ring_clk cycles old (runs/bench.rst, bench-6 and bench-7).
 - The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The IR feed pattern check (make check-feed-pattern, seen to fail on a copy with a point removed and one with a point moved off its strap) passes at the 20 um pitch on run top-13's final database.
 - The plan's cell figures are off: the partition is 9% under 24,000 because the shift-add gain, not the skew shifter, dominates its size, and the top is 2.7 times the plan's 16,000 because of its 13,969 registers. The locked limits say 48,000 and 32,000 cells, twice the requirements' figures.
