@@ -51,7 +51,8 @@ export CTS_LEAF_REACH := 50 BUFx4_ASAP7_75t_SL
 endif
 TOP_ONLY_SETTINGS := CTS_TRUNK_SCRIPT CTS_TRUNK_NET CTS_TRUNK_BUFFER CTS_TRUNK_PARTITION CTS_TRUNK_CHAIN_BUFFER \
   CTS_TRUNK_CHAIN_LENGTH CTS_TRUNK_PIN_LEADS CTS_MACRO_DELAY CTS_LEAF_REACH PDN_TOP_STRAP_PITCH \
-  PDN_FIELD_STRAP_PITCH FLOOR_PARTITION_OPEN_LAYER PLACE_MACRO_LATENCY PLACE_MAX_INFLATION ROUTE_RESISTANCE_AWARE
+  PDN_FIELD_STRAP_PITCH FLOOR_PARTITION_OPEN_LAYER PLACE_MACRO_LATENCY PLACE_MAX_INFLATION ROUTE_RESISTANCE_AWARE \
+  ROUTE_REPAIR_DESIGN
 
 # routing
 CLOCK_LAYERS_dmx_lane := M4-M5
@@ -69,6 +70,10 @@ export ROUTE_LAYER_ADJUSTMENT := $(LAYER_ADJUSTMENT_$(LEVEL))
 # Routed setup came out 67 ps worse than at global route in run lane-6 (a BUFx2 placement buffer on
 # 50 fF slewed to 314 ps), so repair at global route aims well above zero.
 export ROUTE_SETUP_MARGIN := 40
+# On global-route parasitics each hold buffer reroutes its nets at once (RepairHold::makeHoldDelay,
+# then the router's dirty-net update), so the hold repair's time follows the endpoints within the
+# margin: at the top a margin of 20 ps gave 7,087 of them, and the repair had not ended after 1 h 35
+# min (run top-24, stopped). Top-23's 10 ps gave 1,070.
 export ROUTE_HOLD_MARGIN := 10
 # Detailed routing starts only within this much of setup closure at global route. The top's first
 # pass is taken to GDS with the known misses of review row E, whose worst, lane 0's outputs, read
@@ -76,16 +81,27 @@ export ROUTE_HOLD_MARGIN := 10
 ROUTE_WNS_LIMIT_dmx_lane := 30
 ROUTE_WNS_LIMIT_dmx_top := 1200
 export ROUTE_WNS_LIMIT := $(ROUTE_WNS_LIMIT_$(LEVEL))
-# A repair round ends with an incremental global route. At the top, whose remaining misses are the
-# converter and output paths of review row E that repair can't close, one round is kept.
+# A repair round ends with an incremental global route. The top's remaining setup misses are the
+# converter and output paths of review row E that repair can't close, but on top-23 its one round
+# lost 72 ps of setup (-130.2 to -202.1 ps at SS) and 26 ps of hold once the repaired cells were
+# legalized and rerouted (hold at FF from -2.8 to -29.1 ps), so a second round repairs on the new
+# routes.
 ROUTE_REPAIR_ROUNDS_dmx_lane := 3
-ROUTE_REPAIR_ROUNDS_dmx_top := 1
+ROUTE_REPAIR_ROUNDS_dmx_top := 2
 # The top's global route weighs layer resistance. On top-23's tree database it moved demand from
 # M2, M4 and M5 to M6 and M7 with no overflow, and setup before repair went from -191.7 to -102.1 ps
 # at SS (TNS -53,495 to -34,297 ps) and from -186.5 to -30.6 ps at FF, for a route of about 40
 # minutes against 9 (scratch run, runs/top.rst).
 ifeq ($(LEVEL),$(TOP))
 export ROUTE_RESISTANCE_AWARE := 1
+endif
+# At the top, each repair round first mends slew and capacitance on the global route's parasitics.
+# Top-23's sign-off found 234 pins over the slew limit at SS and 4 hold buffers over their
+# capacitance limit, on nets that the repair before the global route had judged on placement
+# parasitics; on its global route 183 pins missed, and repair_design left 2 (577 buffers, 48 s, and
+# setup at SS from -202.1 to -152.9 ps on the estimate, scratch run on top-23's checkpoint).
+ifeq ($(LEVEL),$(TOP))
+export ROUTE_REPAIR_DESIGN := 1
 endif
 export ROUTE_REPAIR_ROUNDS := $(ROUTE_REPAIR_ROUNDS_$(LEVEL))
 export ROUTE_SLEW_MARGIN := 20

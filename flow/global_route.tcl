@@ -84,9 +84,25 @@ report_line $report "global route overflow: $overflow units after $::env(ROUTE_C
 estimate_parasitics -global_routing
 report_slack $report "global route"
 
+# slew and capacitance misses on the global route's parasitics, counted into the stage's report
+proc report_electrical {report label} {
+  set file $::env(LEVEL_DIR)/reports/route_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set handle [open $file]
+  set pins [regexp -all -line {VIOLATED} [read $handle]]
+  close $handle
+  report_line $report "$label slew and capacitance: $pins pins over their limits"
+}
+report_electrical $report "global route"
+
 # Repair on global route parasitics. Legalizing the repaired cells and rerouting them moved the
 # partition's output paths by up to 45 ps (run lane-7), so the repair is repeated on the new routes.
+# Where the level sets ROUTE_REPAIR_DESIGN, each round mends slew and capacitance first, since the
+# buffers that it inserts change setup and hold.
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+  if {[info exists ::env(ROUTE_REPAIR_DESIGN)]} {
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+  }
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 20
   global_route -start_incremental
@@ -94,6 +110,7 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
   report_slack $report "after repair round $round"
+  report_electrical $report "after repair round $round"
   if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] >= 0} {
     break
   }
