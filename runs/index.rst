@@ -390,5 +390,25 @@ Every run below was made on this machine from the commit that its record names, 
      - 0
      - 0
      - −
+   * - top-24
+     - dmx_top, top-23's tree, resistance-aware global route, repair_design in each of two repair rounds, hold margin 20 ps (commit 47b8d7b's flow before its margin change)
+     - global route, stopped in the first round's hold repair (7,087 endpoints, 1 h 35 min)
+     - −102.1 at global route before repair; −39.0 after the first setup repair (estimate)
+     - −34,297 (before repair)
+     - −
+     - −14.1 (before repair)
+     - 0
+     - −
+     - −
+   * - top-25
+     - dmx_top, as top-24 with the hold margin at 10 ps (commit 47b8d7b)
+     - global route, running at the landing
+     - as top-24 up to the first hold repair (424 endpoints)
+     - −
+     - −
+     - −
+     - 0
+     - −
+     - −
 
 Records: lane.rst (the partition from first placement to the routed layout), top.rst (the top's placements, clock trees and first global route), bench.rst (the testbench and the sign-off function checks).

@@ -4,9 +4,9 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off; the top is not.** The partition dmx_lane has been routed to GDS, and its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable), with slack in all three modes (+3.5 ps setup, +6.1 ps hold), power (20.63 mW) and IR drop (0.236%) among them. The RTL is frozen at commit 3930345, after review rows K (the buffer units' SRAM registers take their reset from a register of their own) and L (the first path request after a core reset carries the refreshed PATH_N, found by the testbench). The last top with a whole sign-off run is top-18 (the flow of commit 62ff083, RTL from before the freeze): 24 checks passed, drc, lvs and routing with no violation among them, and IR drop reads 2.45% and 2.28% against 2.5%; slack (−120.3 ps setup at SS, the worst on row K's reset paths and row E's outputs; hold −21.4 ps at FF), clocks (port skew 77.0 ps, clock slew 76.8 ps on two ring_clk pins) and electrical (172 slew pins) stay open on signoff/pending. Top-18's flat checks fail core_clk insertion (728.8 ps, from the SRAMs' deliberate clock delay of review row I) and lanes 5 to 7's lane_clk insertion (row E); its netlist passes the 30 rate switches. Run top-23 is the frozen RTL with the centred M6 grid pair and a placement that times the SRAMs' later clock: after its tree −156.1 ps at SS, at global route no overflow and −202.1 ps at SS after repair, with 1,123 hold buffers; it then routed with no violation in 1 h 34 min and went through the ECO to GDS, at −184.8 ps at SS after the ECO on the flow's extraction (TNS −9,943 ps, top-18: −134.5 ps and −13,853 ps), the worst on row E's outputs and on compensator return inputs that carry the new hold buffers; its whole sign-off run (after the landing) passed 25 checks, drc, lvs, routing, equiv, gatesim and ir among them (1.63% and 1.75% against 2.5% with the centred M6 pair), and failed slack (−106.6 ps setup on lane 7's converter inputs and −204.7 ps on lane 0's outputs, both row E; hold −20.4 ps in shift), clocks (port skew 86.6 ps), electrical (234 slew pins, 4 capacitance pins) and levels, because the partition's report predated the frozen RTL; the partition then passed sign-off again on the frozen RTL (run lane-10, 27 checks), and levels passes. signoff/pending carries the other misses (runs/top.rst). The global router's resistance-aware mode, tried on top-23's tree, took setup before repair from −191.7 to −102.1 ps at SS and is in the flow since commit 0381359, not yet in a routed run. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates.
+**Status: the partition is signed off; the top is not.** The partition dmx_lane has been routed to GDS; its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable: +3.5 ps setup, +6.1 ps hold, 20.63 mW, IR drop 0.236%), and run lane-10, the same layout judged again on the frozen RTL, passed with 27 checks. The RTL is frozen at commit 3930345, after review rows K (the buffer units' SRAM registers take their reset from a register of their own) and L (the first path request after a core reset carries the refreshed PATH_N, found by the testbench). The routed top on the frozen RTL is run top-23 (the flow of commit 437730a): no router violation, through the ECO to GDS. Its whole sign-off run failed with 25 checks passed, drc, lvs, routing, equiv, gatesim (20 of 20), power (582.0 mW) and ir (1.63% and 1.75% against 2.5%) among them; open on signoff/pending are slack (setup −106.6 ps on lane 7's converter inputs and −204.7 ps on lane 0's outputs, both review row E; hold −15.0 ps at FF and −20.4 ps in shift), clocks (port skew 86.6 ps) and electrical (234 slew pins, 4 capacitance pins). Levels passes with lane-10's report, and runs/signoff.csv holds top-23's slack figures (a --record run of the slack check). Top-23's own checks: floorplan, SLVT share (13.2%), IR feed pattern, the scan shift through all 80 chains and the 30 netlist rate switches pass; flat timing (−237.9 ps of setup at SS on row E's outputs, −44.0 ps of hold at FF on the return inputs) and the flat clock check (core_clk insertion 730.4 ps from the SRAMs' deliberate delay of row I, lane_clk5 to 7 insertion up to 516.1 ps, row E) fail. Run top-25 (commit 47b8d7b) takes top-23's tree through the resistance-aware global route with two repair rounds that mend slew and capacitance first; after its first setup repair the estimate read −39.0 ps at SS (top-23: −130.2 ps), and it was still in its global route stage at this landing. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates.
 
-Each figure names the run that made it, and runs/index.rst names each run's commit: the partition's sign-off figures come from run lane-9, the routed top's sign-off figures from run top-13 (the flow of commit c550e85, streamed with commit 314582f's filter), and the routed top's figures of this round from run top-18 (the flow of commit 62ff083, sign-off configuration of commit 8e82c72).
+Each figure names the run that made it, and runs/index.rst names each run's commit: the partition's sign-off figures come from run lane-9 (judged again as lane-10), the routed top's current sign-off figures from run top-23 (the flow of commit 437730a, sign-off configuration of commit 28bd383), and older rows of the table name their own runs (top-13, top-18 and the rest).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -98,12 +98,12 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top is not signed off. Run top-18's sign-off misses stand in signoff/pending: setup (rows K and E), hold on the compensator return inputs and in shift, port skew, clock slew on two ring node registers, and slew and capacitance on repair and hold buffers' nets (runs/top.rst).
+- The top is not signed off. Run top-23's sign-off misses stand in signoff/pending: setup on lane 7's converter inputs (−106.6 ps) and lanes 0 and 1's outputs (−204.7 ps), both review row E; hold at FF on scan links between compensator output registers (−15.0 ps) and on scan inputs in shift (−20.4 ps), output hold on four scan outputs in shift (−7.7 ps); port skew (86.6 ps); 234 slew pins and 4 capacitance pins on repair and hold buffers' nets (runs/top.rst). Run top-25 (commit 47b8d7b: resistance-aware global route, two repair rounds that mend slew and capacitance first) was in its global route stage at this landing; on its first round's estimate setup read −39.0 ps at SS against top-23's −130.2 ps. Its hold repair on global-route parasitics reroutes after every buffer, which makes the stage slow (top-24, with a 20 ps margin, was stopped after 1 h 35 min in it).
 - Review row E (serious): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Routed, top-13's outputs missed by 122.8 ps at SS and top-17's lane 7 converter inputs by 130.8 ps at SS, where the data reaches the partition 540 ps after the pin and lane_clk7 312 ps. After top-18's tree the worst paths are lanes 0 and 1's outputs (−154.8 ps). Moving the capture point or the output register changes the plan's latency budget.
-- RTL freeze is declared at commit 3930345, after the last two RTL changes that the runs called for: review row K (a reset register in each buffer unit for its falling-edge SRAM registers, which took a half-cycle reset path across the die out of top-17's and top-18's worst setup paths) and review row L (the switch controller's first request after a core reset carries the refreshed PATH_N, found by the testbench's refresh run). Bench, coverage and mutants pass on it (bench-7), and coverage is in CI. From here an RTL change needs a reason from a report, a review or a failing test. Review row E stays open as a plan item, since moving the capture point or the output register changes the plan's latency budget. No routed top has been built from the frozen RTL yet.
+- RTL freeze is declared at commit 3930345, after the last two RTL changes that the runs called for: review row K (a reset register in each buffer unit for its falling-edge SRAM registers, which took a half-cycle reset path across the die out of top-17's and top-18's worst setup paths) and review row L (the switch controller's first request after a core reset carries the refreshed PATH_N, found by the testbench's refresh run). Bench, coverage and mutants pass on it (bench-7), and coverage is in CI. From here an RTL change needs a reason from a report, a review or a failing test. Review row E stays open as a plan item, since moving the capture point or the output register changes the plan's latency budget. Run top-23 is the routed top on the frozen RTL.
 - Review row I: the falling edge of core_clk still lags its rising edge at SS after the inverter trunk; run top-18 clocks the SRAMs later instead (CTS_MACRO_DELAY): after its tree, 563 of 1,785 violating endpoints were SRAM inputs (top-13: 7,427 of 7,912; placement parasitics, scan enable free).
-- The compensator port registers' clock (review rows H and I): 569 of 4,128 outside the 41.7 ps window in top-18's sign-off (77.0 ps), whole leaves of pair 3 early and of pair 2 late once routed. Leaf moves planned on top-18's routed timing left none outside on an estimate, but the routed ECO round that carried them, with the slew, capacitance and hold repairs, did not finish its detailed route (DRT-1231 on unchanged registers' scan pins, branch s10-eco), so it is not in the flow. The slew, capacitance, clock slew and hold misses of top-18 are open for the same reason.
-- IR drop at the top (review row 12) passes with 0.05% to spare: 2.45% and 2.28% in top-18's sign-off with feed points every 20 um (3.83% and 3.72% in top-13's at 40 um). One M6 pair centred on the partitions' pin middles reads 1.77% and 1.78% in a drop estimate; it is in the flow since commit 902baed (runs top-21 to top-23), and no routed ir check of it has run yet.
+- The compensator port registers' clock (review rows H and I): 389 of 4,128 outside the 41.7 ps window in top-23's sign-off (86.6 ps; top-18: 569, 77.0 ps), whole leaves early or late once routed. Leaf moves planned on top-18's routed timing left none outside on an estimate, but the routed ECO round that carried them, with the slew, capacitance and hold repairs, did not finish its detailed route (DRT-1231 on unchanged registers' scan pins, branch s10-eco), so it is not in the flow. The same round without the clock moves, tried on top-23's routed database, stopped three times on DRT-1231 at untouched scan pins, each restart with more violations (runs/top.rst). The routed database's slew, capacitance and hold misses are therefore mended before the detailed route or not at all.
+- IR drop at the top (review row 12) passes: 1.63% VDD and 1.75% VSS against 2.5% in top-23's sign-off with the M6 pair centred on the partitions' pin middles (commit 902baed) and feed points every 20 um (top-18 without the pair: 2.45% and 2.28%).
 - Flat checks of the routed top-23 with lane-9 fail (top-18's failed the same way). Flat timing reads −237.9 ps of setup at SS (the outputs of review row E) and −44.0 ps of hold at FF on the compensator return inputs (635 endpoints), worse than the top's own sign-off (−0.6 ps at TT on one of them). The flat sessions read one extraction at both corners, where sign-off extracts each corner, and take core_clk's mean arrival, from which the port budgets count, over the partitions' registers too; which of the two makes the difference was not traced. The flat clock check fails core_clk insertion (730.4 ps against 595 ps) and skew (379.3 ps in shift against 100 ps), both from the SRAMs' deliberate clock delay of review row I, and lane_clk5 to 7 insertion (430.3 to 516.1 ps against 350 ps, row E). The scan shift simulation and the netlist rate-switch check pass on top-23's final netlists.
 - Mutants: two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release; four of the control draw (16 of 20), all in the status crossing of the ring nodes, where a read still returns a whole snapshot at most one handshake round older or newer and the interface manual bounds a status read only as about 20 ring_clk cycles old (runs/bench.rst, bench-6 and bench-7).
 - The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The IR feed pattern check (make check-feed-pattern, seen to fail on a copy with a point removed and one with a point moved off its strap) passes at the 20 um pitch on run top-13's final database.
