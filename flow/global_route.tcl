@@ -64,14 +64,18 @@ set failed [catch {global_route -congestion_iterations $::env(ROUTE_CONGESTION_I
   -congestion_report_file $congestion -allow_congestion -verbose {*}$resistance} message]
 # The overflow is the sum over the congestion report's gcell edges, which the level's limit bounds.
 # A level whose limit is above zero hands the rest to the detailed router (see flow/backend.mk).
-set overflow 0
-if {[file exists $congestion]} {
-  set handle [open $congestion]
-  foreach {- units} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
-    incr overflow $units
+proc congestion_overflow {congestion} {
+  set overflow 0
+  if {[file exists $congestion]} {
+    set handle [open $congestion]
+    foreach {- units} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+      incr overflow $units
+    }
+    close $handle
   }
-  close $handle
+  return $overflow
 }
+set overflow [congestion_overflow $congestion]
 if {$failed || $overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
   report_line $report "global route overflows by $overflow units after $::env(ROUTE_CONGESTION_ITERATIONS)\
     congestion iterations, over the limit of $::env(ROUTE_OVERFLOW_LIMIT) $message"
@@ -99,6 +103,22 @@ report_electrical $report "global route"
 # partition's output paths by up to 45 ps (run lane-7), so the repair is repeated on the new routes.
 # Where the level sets ROUTE_REPAIR_DESIGN, each round mends slew and capacitance first, since the
 # buffers that it inserts change setup and hold.
+# Every buffer that a repair inserts reroutes its nets at once, with the router's settings of the
+# last global_route command. Where the level sets ROUTE_REPAIR_UPDATE_ITERATIONS, those updates take
+# that many congestion iterations without the resistance-aware mode, and the incremental route that
+# ends each round reroutes the changed nets with the stage's own settings (each global_route command
+# sets all of them anew).
+proc repair_updates {} {
+  if {[info exists ::env(ROUTE_REPAIR_UPDATE_ITERATIONS)]} {
+    grt::set_congestion_iterations $::env(ROUTE_REPAIR_UPDATE_ITERATIONS)
+    grt::set_resistance_aware 0
+  }
+}
+set end_options {}
+if {[info exists ::env(ROUTE_REPAIR_UPDATE_ITERATIONS)]} {
+  set end_options [list -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$resistance]
+}
+repair_updates
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   if {[info exists ::env(ROUTE_REPAIR_DESIGN)]} {
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
@@ -107,7 +127,16 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 20
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
+  file delete -force $congestion
+  global_route -end_incremental -congestion_report_file $congestion {*}$end_options
+  repair_updates
+  set overflow [congestion_overflow $congestion]
+  report_line $report "after repair round $round overflow: $overflow units"
+  if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
+    close $report
+    write_checkpoint 7_grt_failed
+    error "global route overflows after repair round $round, see $congestion"
+  }
   estimate_parasitics -global_routing
   report_slack $report "after repair round $round"
   report_electrical $report "after repair round $round"
