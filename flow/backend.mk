@@ -105,8 +105,8 @@ export ROUTE_REPAIR_DESIGN := 1
 endif
 # Each buffer that a repair inserts on global-route parasitics reroutes its nets at once. At the top,
 # with the resistance-aware mode and 30 congestion iterations, run top-24's hold repair (7,087
-# endpoints) had not ended after 1 h 35 min and run top-25's (424 endpoints) after 45 minutes, while
-# on top-23's checkpoint 103 endpoints took 10 s. There those updates take one iteration without the
+# endpoints) had not ended after 1 h 35 min and run top-25's took 50 minutes for 424 endpoints (98
+# resizes), while on top-23's checkpoint 103 endpoints took 10 s. There those updates take one iteration without the
 # resistance-aware mode; the incremental route that ends each round has the stage's settings.
 ifeq ($(LEVEL),$(TOP))
 export ROUTE_REPAIR_UPDATE_ITERATIONS := 1
