@@ -52,7 +52,7 @@ endif
 TOP_ONLY_SETTINGS := CTS_TRUNK_SCRIPT CTS_TRUNK_NET CTS_TRUNK_BUFFER CTS_TRUNK_PARTITION CTS_TRUNK_CHAIN_BUFFER \
   CTS_TRUNK_CHAIN_LENGTH CTS_TRUNK_PIN_LEADS CTS_MACRO_DELAY CTS_LEAF_REACH PDN_TOP_STRAP_PITCH \
   PDN_FIELD_STRAP_PITCH FLOOR_PARTITION_OPEN_LAYER PLACE_MACRO_LATENCY PLACE_MAX_INFLATION ROUTE_RESISTANCE_AWARE \
-  ROUTE_REPAIR_DESIGN ROUTE_REPAIR_UPDATE_ITERATIONS
+  ROUTE_REPAIR_DESIGN ROUTE_REPAIR_PLAIN_UPDATES
 
 # routing
 CLOCK_LAYERS_dmx_lane := M4-M5
@@ -103,13 +103,12 @@ endif
 ifeq ($(LEVEL),$(TOP))
 export ROUTE_REPAIR_DESIGN := 1
 endif
-# Each buffer that a repair inserts on global-route parasitics reroutes its nets at once. At the top,
-# with the resistance-aware mode and 30 congestion iterations, run top-24's hold repair (7,087
-# endpoints) had not ended after 1 h 35 min and run top-25's took 50 minutes for 424 endpoints (98
-# resizes), while on top-23's checkpoint 103 endpoints took 10 s. There those updates take one iteration without the
-# resistance-aware mode; the incremental route that ends each round has the stage's settings.
+# The repairs at global route reroute the changed nets after every move, with the settings of the
+# last global_route command: after the top's full route (resistance-aware, congestion allowed) run
+# top-25's first hold repair took 50 minutes for 98 resizes, after an incremental route its second
+# round 14 minutes in all. At the top the repairs start after an empty incremental route.
 ifeq ($(LEVEL),$(TOP))
-export ROUTE_REPAIR_UPDATE_ITERATIONS := 1
+export ROUTE_REPAIR_PLAIN_UPDATES := 1
 endif
 export ROUTE_REPAIR_ROUNDS := $(ROUTE_REPAIR_ROUNDS_$(LEVEL))
 export ROUTE_SLEW_MARGIN := 20

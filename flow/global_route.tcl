@@ -103,22 +103,16 @@ report_electrical $report "global route"
 # partition's output paths by up to 45 ps (run lane-7), so the repair is repeated on the new routes.
 # Where the level sets ROUTE_REPAIR_DESIGN, each round mends slew and capacitance first, since the
 # buffers that it inserts change setup and hold.
-# Every buffer that a repair inserts reroutes its nets at once, with the router's settings of the
-# last global_route command. Where the level sets ROUTE_REPAIR_UPDATE_ITERATIONS, those updates take
-# that many congestion iterations without the resistance-aware mode, and the incremental route that
-# ends each round reroutes the changed nets with the stage's own settings (each global_route command
-# sets all of them anew).
-proc repair_updates {} {
-  if {[info exists ::env(ROUTE_REPAIR_UPDATE_ITERATIONS)]} {
-    grt::set_congestion_iterations $::env(ROUTE_REPAIR_UPDATE_ITERATIONS)
-    grt::set_resistance_aware 0
-  }
+# Every move of a repair reroutes the changed nets at once, with the router's settings of the last
+# global_route command, which sets all of them anew on each call. After the full route (resistance-
+# aware, congestion allowed) run top-25's first hold repair took 50 minutes for 98 resizes; after the
+# first round's incremental route (the router's defaults) its second round took 14 minutes in all.
+# Where the level sets ROUTE_REPAIR_PLAIN_UPDATES, an empty incremental route before the first round
+# gives the repairs those defaults too.
+if {[info exists ::env(ROUTE_REPAIR_PLAIN_UPDATES)]} {
+  global_route -start_incremental
+  global_route -end_incremental
 }
-set end_options {}
-if {[info exists ::env(ROUTE_REPAIR_UPDATE_ITERATIONS)]} {
-  set end_options [list -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$resistance]
-}
-repair_updates
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   if {[info exists ::env(ROUTE_REPAIR_DESIGN)]} {
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
@@ -128,8 +122,7 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
   detailed_placement
   file delete -force $congestion
-  global_route -end_incremental -congestion_report_file $congestion {*}$end_options
-  repair_updates
+  global_route -end_incremental -congestion_report_file $congestion
   set overflow [congestion_overflow $congestion]
   report_line $report "after repair round $round overflow: $overflow units"
   if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
