@@ -402,12 +402,32 @@ Every run below was made on this machine from the commit that its record names, 
      - −
    * - top-25
      - dmx_top, as top-24 with the hold margin at 10 ps (commit 47b8d7b)
-     - global route, running at the landing
-     - as top-24 up to the first hold repair (424 endpoints)
+     - global route with both repair rounds; stopped before its checkpoint (script file replaced during the run)
+     - −102.1 before repair; −48.1 after the second round (global-route parasitics)
+     - −337 (after the second round)
      - −
-     - −
-     - −
+     - +0.9 (after the second round)
      - 0
+     - −
+     - −
+   * - top-26
+     - dmx_top, top-23's tree, commit 2fae9fb's repair updates (one congestion iteration, resistance-aware rounds' routes), build folder of its own
+     - global route, running at the landing
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+   * - top-27
+     - dmx_top, top-23's tree, repairs after an empty incremental route (commit 6c6fb69)
+     - global route, running at the landing, then detailed route
+     - −
+     - −
+     - −
+     - −
+     - −
      - −
      - −
 
