@@ -412,12 +412,12 @@ Every run below was made on this machine from the commit that its record names, 
      - −
    * - top-26
      - dmx_top, top-23's tree, commit 2fae9fb's repair updates (one congestion iteration, resistance-aware rounds' routes), build folder of its own
-     - global route, running at the landing
+     - global route, first round; stopped in the second (variant set aside)
+     - −171.8 after the first round (global-route parasitics)
+     - −7,170
      - −
-     - −
-     - −
-     - −
-     - −
+     - −66.2
+     - 2
      - −
      - −
    * - top-27
