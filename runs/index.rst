@@ -422,12 +422,12 @@ Every run below was made on this machine from the commit that its record names, 
      - −
    * - top-27
      - dmx_top, top-23's tree, repairs after an empty incremental route (commit 6c6fb69)
-     - global route, running at the landing, then detailed route
+     - global route with both repair rounds (1 h 15 min); detailed route started 19:17
+     - −94.5 after the second round (global-route parasitics)
+     - −1,668
      - −
-     - −
-     - −
-     - −
-     - −
+     - −4.2
+     - 0
      - −
      - −
 

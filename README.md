@@ -4,7 +4,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off; the top is not.** The partition dmx_lane has been routed to GDS; its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable: +3.5 ps setup, +6.1 ps hold, 20.63 mW, IR drop 0.236%), and run lane-10, the same layout judged again on the frozen RTL, passed with 27 checks. The RTL is frozen at commit 3930345, after review rows K (the buffer units' SRAM registers take their reset from a register of their own) and L (the first path request after a core reset carries the refreshed PATH_N, found by the testbench). The routed top on the frozen RTL is run top-23 (the flow of commit 437730a): no router violation, through the ECO to GDS. Its whole sign-off run failed with 25 checks passed, drc, lvs, routing, equiv, gatesim (20 of 20), power (582.0 mW) and ir (1.63% and 1.75% against 2.5%) among them; open on signoff/pending are slack (setup −106.6 ps on lane 7's converter inputs and −204.7 ps on lane 0's outputs, both review row E; hold −15.0 ps at FF and −20.4 ps in shift), clocks (port skew 86.6 ps) and electrical (234 slew pins, 4 capacitance pins). Levels passes with lane-10's report, and runs/signoff.csv holds top-23's slack figures (a --record run of the slack check). Top-23's own checks: floorplan, SLVT share (13.2%), IR feed pattern, the scan shift through all 80 chains and the 30 netlist rate switches pass; flat timing (−237.9 ps of setup at SS on row E's outputs, −44.0 ps of hold at FF on the return inputs) and the flat clock check (core_clk insertion 730.4 ps from the SRAMs' deliberate delay of row I, lane_clk5 to 7 insertion up to 516.1 ps, row E) fail. Run top-25 (commit 47b8d7b) took top-23's tree through the resistance-aware global route with two repair rounds that mend slew and capacitance first: −48.1 ps of setup at SS (TNS −337 ps), +0.9 ps of hold at FF and 3 slew or capacitance pins on global-route parasitics after the second round, against top-23's −202.1 ps, −14,947 ps and −29.1 ps; it stopped before writing its checkpoint because its script file was replaced while it ran (runs/top.rst). Run top-27 repeats it with faster repairs (commit 6c6fb69) and was in its global route at this landing, top-26 tests a variant; neither has routed. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates.
+**Status: the partition is signed off; the top is not.** The partition dmx_lane has been routed to GDS; its run lane-9 ended in SIGNOFF PASS (26 checks passed, the rest not applicable: +3.5 ps setup, +6.1 ps hold, 20.63 mW, IR drop 0.236%), and run lane-10, the same layout judged again on the frozen RTL, passed with 27 checks. The RTL is frozen at commit 3930345, after review rows K (the buffer units' SRAM registers take their reset from a register of their own) and L (the first path request after a core reset carries the refreshed PATH_N, found by the testbench). The routed top on the frozen RTL is run top-23 (the flow of commit 437730a): no router violation, through the ECO to GDS. Its whole sign-off run failed with 25 checks passed, drc, lvs, routing, equiv, gatesim (20 of 20), power (582.0 mW) and ir (1.63% and 1.75% against 2.5%) among them; open on signoff/pending are slack (setup −106.6 ps on lane 7's converter inputs and −204.7 ps on lane 0's outputs, both review row E; hold −15.0 ps at FF and −20.4 ps in shift), clocks (port skew 86.6 ps) and electrical (234 slew pins, 4 capacitance pins). Levels passes with lane-10's report, and runs/signoff.csv holds top-23's slack figures (a --record run of the slack check). Top-23's own checks: floorplan, SLVT share (13.2%), IR feed pattern, the scan shift through all 80 chains and the 30 netlist rate switches pass; flat timing (−237.9 ps of setup at SS on row E's outputs, −44.0 ps of hold at FF on the return inputs) and the flat clock check (core_clk insertion 730.4 ps from the SRAMs' deliberate delay of row I, lane_clk5 to 7 insertion up to 516.1 ps, row E) fail. Run top-25 (commit 47b8d7b) took top-23's tree through the resistance-aware global route with two repair rounds that mend slew and capacitance first: −48.1 ps of setup at SS (TNS −337 ps), +0.9 ps of hold at FF and 3 slew or capacitance pins on global-route parasitics after the second round, against top-23's −202.1 ps, −14,947 ps and −29.1 ps; it stopped before writing its checkpoint because its script file was replaced while it ran (runs/top.rst). Run top-27 repeats it with faster repairs (commit 6c6fb69): its global route stage took 1 h 15 min and ended at −94.5 ps at SS (TNS −1,668 ps), −4.2 ps of hold at FF and 6 slew or capacitance pins; its detailed route had not ended at this session's close. A variant with resistance-aware incremental routes (top-26) was worse and is not in the flow. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates.
 
 Each figure names the run that made it, and runs/index.rst names each run's commit: the partition's sign-off figures come from run lane-9 (judged again as lane-10), the routed top's current sign-off figures from run top-23 (the flow of commit 437730a, sign-off configuration of commit 28bd383), and older rows of the table name their own runs (top-13, top-18 and the rest).
 
@@ -99,7 +99,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top is not signed off. Run top-23's sign-off misses stand in signoff/pending: setup on lane 7's converter inputs (−106.6 ps) and lanes 0 and 1's outputs (−204.7 ps), both review row E; hold at FF on scan links between compensator output registers (−15.0 ps) and on scan inputs in shift (−20.4 ps), output hold on four scan outputs in shift (−7.7 ps); port skew (86.6 ps); 234 slew pins and 4 capacitance pins on repair and hold buffers' nets (runs/top.rst). On the resistance-aware global route with two repair rounds (run top-25) setup read −48.1 ps at SS and hold +0.9 ps at FF, with 3 slew or capacitance pins left, on global-route parasitics; no run of that flow has been routed yet (top-27 was in its global route at this landing). The repairs at global route reroute after every move, and after the resistance-aware full route that took 50 minutes for 98 resizes (top-25) or more than 1 h 35 min (top-24, 20 ps hold margin, stopped).
+- The top is not signed off. Run top-23's sign-off misses stand in signoff/pending: setup on lane 7's converter inputs (−106.6 ps) and lanes 0 and 1's outputs (−204.7 ps), both review row E; hold at FF on scan links between compensator output registers (−15.0 ps) and on scan inputs in shift (−20.4 ps), output hold on four scan outputs in shift (−7.7 ps); port skew (86.6 ps); 234 slew pins and 4 capacitance pins on repair and hold buffers' nets (runs/top.rst). On the resistance-aware global route with two repair rounds (run top-25) setup read −48.1 ps at SS and hold +0.9 ps at FF, with 3 slew or capacitance pins left, on global-route parasitics; top-27, the flow of commit 6c6fb69, reached −94.5 ps and −4.2 ps there, and no run of these flows has been routed yet. The repairs at global route reroute after every move, and after the resistance-aware full route that took 50 minutes for 98 resizes (top-25) or more than 1 h 35 min (top-24, 20 ps hold margin, stopped).
 - Review row E (serious): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Routed, top-13's outputs missed by 122.8 ps at SS and top-17's lane 7 converter inputs by 130.8 ps at SS, where the data reaches the partition 540 ps after the pin and lane_clk7 312 ps. After top-18's tree the worst paths are lanes 0 and 1's outputs (−154.8 ps). Moving the capture point or the output register changes the plan's latency budget.
 - RTL freeze is declared at commit 3930345, after the last two RTL changes that the runs called for: review row K (a reset register in each buffer unit for its falling-edge SRAM registers, which took a half-cycle reset path across the die out of top-17's and top-18's worst setup paths) and review row L (the switch controller's first request after a core reset carries the refreshed PATH_N, found by the testbench's refresh run). Bench, coverage and mutants pass on it (bench-7), and coverage is in CI. From here an RTL change needs a reason from a report, a review or a failing test. Review row E stays open as a plan item, since moving the capture point or the output register changes the plan's latency budget. Run top-23 is the routed top on the frozen RTL.
 - Review row I: the falling edge of core_clk still lags its rising edge at SS after the inverter trunk; run top-18 clocks the SRAMs later instead (CTS_MACRO_DELAY): after its tree, 563 of 1,785 violating endpoints were SRAM inputs (top-13: 7,427 of 7,912; placement parasitics, scan enable free).
