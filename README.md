@@ -34,6 +34,7 @@ Each figure names the run that made it, and runs/index.rst names each run's comm
 | Sign-off of the routed top, frozen RTL | SIGNOFF PASS | FAIL: 25 checks pass (drc, lvs, routing, equiv, gatesim, power 582.0 mW, ir); setup −106.6 ps (row E converter input), outputs −204.7 ps, hold −20.4 ps, port skew 86.6 ps, 234 slew pins, levels | top-23, sign-off |
 | Static IR drop, dmx_top, routed, centred M6 pair | 2.5% | 1.63% and 1.75% | top-23, sign-off |
 | Setup on global-route parasitics after repair, resistance-aware router, two rounds with slew repair | 0 ps | −48.1 ps at SS (TNS −337 ps), −7.4 ps at FF; hold +25.1 ps at SS, +0.9 ps at FF; 3 slew or capacitance pins (top-23 after one round: −202.1 ps, TNS −14,947 ps, hold −29.1 ps at FF) | top-25 (checkpoint lost) |
+| Setup on global-route parasitics after repair, flow of commit 6c6fb69 | 0 ps | −94.5 ps at SS (TNS −1,668 ps), −87.0 ps at FF (lane 7's converter input, row E); hold +12.9 ps at SS, −4.2 ps at FF; 6 slew or capacitance pins; no overflow | top-27 |
 | Setup at global route before repair, resistance-aware router | | −102.1 ps at SS, −30.6 ps at FF (−191.7 ps and −186.5 ps without), no overflow | scratch global route on top-23's tree |
 | SLVT share, frozen RTL | at most 35% of cells | dmx_top 13.2% of 77,446 cells (routed, after the ECO's swaps) | top-23, check-slvt |
 | Setup, fullrate, SS, dmx_top, routed, SRAMs clocked later | 0 ps | −120.3 ps, 218 of 42,743 endpoints (review row K's reset paths); outputs −112.0 ps (row E); −134.5 ps on the flow's extraction after the ECO | top-18, sign-off |
