@@ -16,7 +16,7 @@ proc read_report {path} {
   set report {}
   foreach line $lines {
     if {[catch {lassign $line kind name figures; dict size $figures}] || [llength $line] != 3 ||
-        $kind ni {session parasitics check group clock}} {
+        $kind ni {session parasitics budget check group clock}} {
       error "unparsed line in $path: $line"
     }
     dict lappend report $kind [list $name $figures]

@@ -74,9 +74,29 @@ foreach copy $copies {
   read_cleanly "$partition SPEF on $copy" {read_spef -path $copy $::env(FLAT_LANE_SPEF)}
 }
 
-# constraints as the flow reads them once the tree is built
+# Constraints as the flow reads them once the tree is built. The top's port budgets refer to the
+# register nearest core_clk's mean arrival over the top's own registers: at the top the partitions
+# are blocks, which the constraints' helper leaves out of the mean, and sign-off measures it so. Read
+# flat, the partitions' registers would count too, which moved the mean 17.5 ps earlier at FF on
+# run top-27 (347.1 ps over 35,314 registers against 364.6 ps over the top's 13,578) and with it
+# every input and output budget at the top's ports. While the constraints are read, the registers
+# inside the partition's copies are therefore left out of the helper's register list; the mean over
+# all registers is reported beside the one used.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set found [::sta::all_registers_flat {*}$args]
+  return [lmap object $found {
+    set name [get_full_name $object]
+    if {[lsearch -exact $::copies [lindex [split $name /] 0]] >= 0} continue
+    set object
+  }]
+}
 set ::clock_tree_built 1
 read_cleanly "$mode constraints" {read_sdc $::env(FLAT_SDC_DIR)/$mode.sdc}
+lassign [::clock_arrival::measure core_clk] - top_pins top_means
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+lassign [::clock_arrival::measure core_clk] - all_pins all_means
 
 # the partition's own crossings, in each copy
 foreach copy $copies {
@@ -89,6 +109,10 @@ set lines {}
 lappend lines [list session ${mode}_$corner [dict create mode $mode corner $corner \
   top $::env(FLAT_TOP_NETLIST) top_spef [expr {$top_spef eq "" ? "none" : $top_spef}] \
   partition $::env(FLAT_LANE_NETLIST) partition_spef $::env(FLAT_LANE_SPEF) copies $copies]]
+
+lappend lines [list budget core_clk [dict create top_registers [dict size $top_pins] \
+  top_mean [ps [lindex [dict values $top_means] 0]] all_registers [dict size $all_pins] \
+  all_mean [ps [lindex [dict values $all_means] 0]]]]
 
 sta::redirect_string_begin
 report_parasitic_annotation

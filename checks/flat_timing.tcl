@@ -16,7 +16,7 @@ proc read_report {path} {
   set report {}
   foreach line $lines {
     if {[catch {lassign $line kind name figures; dict size $figures}] || [llength $line] != 3 ||
-        $kind ni {session parasitics check group clock}} {
+        $kind ni {session parasitics budget check group clock}} {
       error "unparsed line in $path: $line"
     }
     dict lappend report $kind [list $name $figures]
@@ -67,6 +67,13 @@ foreach report $reports {
   lassign [lindex [dict get $report session] 0] session figures
   set mode [dict get $figures mode]
   set corner [dict get $figures corner]
+  # the port budgets' reference: core_clk's mean arrival over the top's own registers
+  foreach entry [expr {[dict exists $report budget] ? [dict get $report budget] : {}}] {
+    lassign $entry clock budget
+    puts [format "budget %s %s: %s mean %.1f ps over the top's %d registers (%.1f ps over all %d)" $mode $corner \
+      $clock [dict get $budget top_mean] [dict get $budget top_registers] [dict get $budget all_mean] \
+      [dict get $budget all_registers]]
+  }
   foreach check {setup hold} {
     set found [lsearch -all -inline -index 0 [dict get $report check] $check]
     if {[llength $found] != 1} {

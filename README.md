@@ -4,7 +4,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off; the top is not.** The partition dmx_lane has been routed to GDS; its run lane-9 ended in SIGNOFF PASS (26 checks passed: +3.5 ps setup, +6.1 ps hold, 20.63 mW, IR drop 0.236%), and run lane-10, the same layout judged again on the frozen RTL (commit 3930345), passed with 27 checks. The current top is run top-27 (the flow of commit 6c6fb69: a resistance-aware global route and two repair rounds that mend slew and capacitance first): no router violation, through the ECO to GDS. Its whole sign-off run failed with 26 checks passed, drc, lvs, routing, equiv, gatesim (20 of 20), power (577.8 mW) and ir among them. Open on signoff/pending are slack (setup −27.4 ps at SS on lanes 6 and 7's converter inputs and −70.8 ps on lanes 1 and 2's outputs, both review row E; hold −7.7 ps at FF and −12.0 ps in shift), clocks (port skew 66.3 ps against 41.7 ps) and electrical (64 slew pins, worst 485.8 ps); top-23 read −106.6 ps, −204.7 ps, −20.4 ps, 86.6 ps and 234 slew pins. Top-27's own checks: floorplan, SLVT share (11.1%), IR feed pattern, the scan shift through all 80 chains and the 30 netlist rate switches pass; flat timing (−88.2 ps of setup at SS on row E's outputs, −23.3 ps of hold at FF on the return inputs) and the flat clock check (core_clk insertion 638.3 ps from the SRAMs' deliberate delay of review row I, lane_clk4 to 7 insertion up to 527.3 ps, row E) fail. Run top-28, the flow at commit 5900e8f and later, adds a third repair round at global route (−60.9 ps at SS there against top-27's −94.5 ps); routed, a sign-off run of slack, electrical and clocks alone read −23.7 ps of setup at SS and −48.3 ps at FF on the converter inputs, −77.4 ps on the outputs, hold −7.7 ps at FF and −12.5 ps in shift, and 62 slew pins at most 38.5 ps over, so the third round mended the worst slew net but not setup or hold. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates.
+**Status: the partition is signed off; the top is not.** The partition dmx_lane has been routed to GDS; its run lane-9 ended in SIGNOFF PASS (26 checks passed: +3.5 ps setup, +6.1 ps hold, 20.63 mW, IR drop 0.236%), and run lane-10, the same layout judged again on the frozen RTL (commit 3930345), passed with 27 checks. The current top is run top-27 (the flow of commit 6c6fb69: a resistance-aware global route and two repair rounds that mend slew and capacitance first): no router violation, through the ECO to GDS. Its whole sign-off run failed with 26 checks passed, drc, lvs, routing, equiv, gatesim (20 of 20), power (577.8 mW) and ir among them. Open on signoff/pending are slack (setup −27.4 ps at SS on lanes 6 and 7's converter inputs and −70.8 ps on lanes 1 and 2's outputs, both review row E; hold −7.7 ps at FF and −12.0 ps in shift), clocks (port skew 66.3 ps against 41.7 ps) and electrical (64 slew pins, worst 485.8 ps); top-23 read −106.6 ps, −204.7 ps, −20.4 ps, 86.6 ps and 234 slew pins. Top-27's own checks: floorplan, SLVT share (11.1%), IR feed pattern, the scan shift through all 80 chains and the 30 netlist rate switches pass; flat timing (−76.5 ps of setup at SS on row E's outputs, −7.7 ps of hold at FF as in sign-off, once the check's port budgets refer to the top's own registers) and the flat clock check (core_clk insertion 638.3 ps from the SRAMs' deliberate delay of review row I, lane_clk4 to 7 insertion up to 527.3 ps, row E) fail. Run top-28, the flow at commit 5900e8f and later, adds a third repair round at global route (−60.9 ps at SS there against top-27's −94.5 ps); routed, a sign-off run of slack, electrical and clocks alone read −23.7 ps of setup at SS and −48.3 ps at FF on the converter inputs, −77.4 ps on the outputs, hold −7.7 ps at FF and −12.5 ps in shift, and 62 slew pins at most 38.5 ps over, so the third round mended the worst slew net but not setup or hold. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates.
 
 Each figure names the run that made it, and runs/index.rst names each run's commit: the partition's sign-off figures come from run lane-9 (judged again as lane-10), the routed top's current sign-off figures from run top-27 (the flow of commit 6c6fb69, sign-off configuration as at commit dc115cd), and older rows of the table name their own runs (top-13, top-18 and the rest).
 
@@ -68,7 +68,7 @@ Each figure names the run that made it, and runs/index.rst names each run's comm
 | SLVT share | at most 35% of cells | dmx_lane 1.6%, dmx_top 10.6% of 79,543 cells (routed, after the ECO's swaps; top-13: 17.5%) | lane-4, top-18 (check-slvt) |
 | Scan chains | at most 1,000 flops | dmx_lane 8 chains of 127 to 901, dmx_top 16 of its own of 409 to 903 and 80 at its pins; all 80 shift their pattern through in simulation (top-27's final netlist with the routed partition, 2,100 cycles in 582 s; top-23, top-18 and top-13 passed too) | lane-4, top-27, check-scan-shift |
 | 30 rate switches under traffic | no core_clk pulse under 416.7 ps, every lane relocks | shortest pulse 416.667 ps, 240 of 240 relocks, 0 words out of order (top-27's final netlist with the routed partition lane-9; top-23 and top-18 passed too) | top-27, check-rate-switch |
-| Flat timing, routed top with the routed partition | 0 ps | setup −88.2 ps at SS (lane 1's outputs, row E), −42.4 ps at FF (lane 7's converter input); hold −23.3 ps at FF on the return inputs (278 endpoints), −31.6 ps in shift at FF (top-23: −237.9, −124.3, −44.0 and −55.0 ps) | top-27, check-flat-timing |
+| Flat timing, routed top with the routed partition | 0 ps | setup −76.5 ps at SS (lane 1's outputs, row E), −42.4 ps at FF (lane 7's converter input); hold −7.7 ps at FF (11 endpoints, a scan link between return registers), −12.0 ps in shift at FF (scan_in[79]), as sign-off read them, once the check refers the port budgets to the top's own registers as sign-off does (before: −88.2 ps setup, −23.3 ps hold on 278 return inputs, runs/top.rst) | top-27, check-flat-timing (commit of 2026-12-26) |
 | core_clk skew and insertion, flat, routed | 100 ps, 595 ps | 638.3 ps insertion at SS in fullrate (an SRAM clock pin, row I), 303.4 ps skew in shift (top-23: 730.4 and 379.3 ps) | top-27, check-clock-tree |
 | lane_clk skew and insertion, flat, routed | 80 ps, 350 ps | skew 18.0 to 35.3 ps; insertion 163.4 to 330.0 ps on lanes 0 to 3, 352.8 ps on lane 4, 419.9 to 527.3 ps on lanes 5 to 7 (row E; top-23: lanes 0 to 4 passed) | top-27, check-clock-tree |
 | Cell count, dmx_lane | 24,000 planned | 21,769 after synthesis (9% under) | lane-3 |
@@ -110,7 +110,7 @@ Each item below is also a row of signoff/pending, a row of the review table or a
 - Review row I: the falling edge of core_clk still lags its rising edge at SS after the inverter trunk; run top-18 clocks the SRAMs later instead (CTS_MACRO_DELAY): after its tree, 563 of 1,785 violating endpoints were SRAM inputs (top-13: 7,427 of 7,912; placement parasitics, scan enable free).
 - The compensator port registers' clock (review rows H and I): 118 of 4,128 outside the 41.7 ps window in top-27's sign-off (66.3 ps; top-23: 389, 86.6 ps), whole leaves early or late once routed. Leaf moves planned on top-18's routed timing left none outside on an estimate, but the routed ECO round that carried them, with the slew, capacitance and hold repairs, did not finish its detailed route (DRT-1231 on unchanged registers' scan pins, branch s10-eco), so it is not in the flow. The same round without the clock moves, tried on top-23's routed database, stopped three times on DRT-1231 at untouched scan pins, each restart with more violations (runs/top.rst). The routed database's slew, capacitance and hold misses are therefore mended before the detailed route or not at all.
 - IR drop at the top (review row 12) passes: 1.62% VDD and 1.71% VSS against 2.5% in top-27's sign-off (top-23: 1.63% and 1.75%) with the M6 pair centred on the partitions' pin middles (commit 902baed) and feed points every 20 um.
-- Flat checks of the routed top-27 with lane-9 fail, as top-23's and top-18's did. Flat timing reads −88.2 ps of setup at SS (the outputs of review row E) and −23.3 ps of hold at FF on the compensator return inputs (278 endpoints), worse than the top's own sign-off (−7.7 ps). The flat sessions read one extraction at both corners, where sign-off extracts each corner, and take core_clk's mean arrival, from which the port budgets count, over the partitions' registers too; which of the two makes the difference was not traced. The flat clock check fails core_clk insertion (638.3 ps against 595 ps) and skew (303.4 ps in shift against 100 ps), both from the SRAMs' deliberate clock delay of review row I, and lane_clk4 to 7 insertion (352.8 to 527.3 ps against 350 ps, row E). The scan shift simulation and the netlist rate-switch check pass on top-27's final netlists.
+- Flat checks of the routed top-27 with lane-9 fail, as top-23's and top-18's did. Flat timing reads −76.5 ps of setup at SS (the outputs of review row E) and −7.7 ps of hold at FF, the top's own sign-off figures. The earlier difference on the return inputs (−23.3 ps on 278 endpoints) is traced: read flat, the constraints' helper took core_clk's mean arrival, from which the top's port budgets count, over the partitions' registers too (347.1 ps against 364.6 ps at FF), and the check now leaves them out as sign-off does (runs/top.rst). The flat clock check fails core_clk insertion (638.3 ps against 595 ps) and skew (303.4 ps in shift against 100 ps), both from the SRAMs' deliberate clock delay of review row I, and lane_clk4 to 7 insertion (352.8 to 527.3 ps against 350 ps, row E). The scan shift simulation and the netlist rate-switch check pass on top-27's final netlists.
 - Mutants: two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release; four of the control draw (16 of 20), all in the status crossing of the ring nodes, where a read still returns a whole snapshot at most one handshake round older or newer and the interface manual bounds a status read only as about 20 ring_clk cycles old (runs/bench.rst, bench-6 and bench-7).
 - The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The IR feed pattern check (make check-feed-pattern, seen to fail on a copy with a point removed and one with a point moved off its strap) passes at the 20 um pitch on run top-27's final database.
 - The plan's cell figures are off: the partition is 9% under 24,000 because the shift-add gain, not the skew shifter, dominates its size, and the top is 2.7 times the plan's 16,000 because of its 13,969 registers. The locked limits say 48,000 and 32,000 cells, twice the requirements' figures.
