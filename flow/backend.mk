@@ -52,7 +52,8 @@ endif
 TOP_ONLY_SETTINGS := CTS_TRUNK_SCRIPT CTS_TRUNK_NET CTS_TRUNK_BUFFER CTS_TRUNK_PARTITION CTS_TRUNK_CHAIN_BUFFER \
   CTS_TRUNK_CHAIN_LENGTH CTS_TRUNK_PIN_LEADS CTS_MACRO_DELAY CTS_LEAF_REACH PDN_TOP_STRAP_PITCH \
   PDN_FIELD_STRAP_PITCH FLOOR_PARTITION_OPEN_LAYER PLACE_MACRO_LATENCY PLACE_MAX_INFLATION ROUTE_RESISTANCE_AWARE \
-  ROUTE_REPAIR_DESIGN ROUTE_REPAIR_PLAIN_UPDATES
+  ROUTE_REPAIR_DESIGN ROUTE_REPAIR_PLAIN_UPDATES REROUTE_THREADS REROUTE_HOLD_MARGIN \
+  REROUTE_SLEW_MARGIN REROUTE_PORT_REGISTERS REROUTE_PORT_WINDOW
 
 # routing
 CLOCK_LAYERS_dmx_lane := M4-M5
@@ -136,6 +137,26 @@ ROUTE_THREADS_dmx_top := 8
 export ROUTE_THREADS := $(ROUTE_THREADS_$(LEVEL))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
+# routed repair (top only, flow/reroute.tcl)
+# The top's routed database missed hold at FF on compensator return inputs and in shift on a scan
+# input, slew on 62 pins and port skew on 136 port registers at sign-off (run top-28), where the
+# repairs before detailed routing had judged them on the global route's parasitics. The stage repairs
+# them on the routed extraction and routes every net again from the guides: on a routed block that
+# kept slack within 7 ps ('signoff help closing', asap7), which the margins allow for.
+ifeq ($(LEVEL),$(TOP))
+export REROUTE_HOLD_MARGIN := 10
+export REROUTE_SLEW_MARGIN := 10
+# Compensator port registers, and the mean offset (ps) from core_clk's mean arrival beyond which a
+# leaf of them moves, the delay of one added stage (ps) and its buffer.
+export REROUTE_PORT_REGISTERS := cmp_blk_* u_buffers*.return_*
+export REROUTE_PORT_WINDOW := 25 20 BUFx4_ASAP7_75t_SL
+# Detailed routing took 2 h 6 min on eight threads at the top (run top-28, 28.6 GB at its peak).
+export REROUTE_THREADS := 12
+ECO_START := 7_reroute
+else
+ECO_START := 7_route
+endif
+
 # eco
 export ECO_SETUP_MARGIN := 10
 export ECO_HOLD_MARGIN := 5
@@ -152,7 +173,7 @@ LAYOUT_GDS_dmx_top := $(CELL_GDS) build/$(PARTITION)/final.gds
 # The kit's fakeram macros have no layout, so the top's GDS holds them as empty cells.
 export GDS_ALLOW_EMPTY := fakeram7_.*
 
-BACKEND_STAGES := cts grt route eco finish
+BACKEND_STAGES := cts grt route reroute eco finish
 .PHONY: $(BACKEND_STAGES)
 
 ifeq ($(LEVEL),)
@@ -174,8 +195,13 @@ $(STAMPS)/grt.md5: $(D)/6_cts.odb FORCE
 $(STAMPS)/route.md5: $(D)/7_grt.odb FORCE
 	$(call stamp,$(D)/7_grt.odb $(D)/reports/grt_wns.txt flow/detail_route.tcl flow/load.tcl,$(call stage_settings,ROUTE) ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS)
 
-$(STAMPS)/eco.md5: $(D)/7_route.odb FORCE
-	$(call stamp,$(D)/7_route.odb $(LANE_SDC) flow/eco.tcl flow/extract.tcl flow/load.tcl,$(call stage_settings,ECO) $(BACKEND_SETTINGS) RCX_RULES)
+ifeq ($(LEVEL),$(TOP))
+$(STAMPS)/reroute.md5: $(D)/7_route.odb FORCE
+	$(call stamp,$(D)/7_route.odb $(LANE_SDC) flow/reroute.tcl flow/extract.tcl flow/load.tcl,$(call stage_settings,REROUTE) $(BACKEND_SETTINGS) RCX_RULES ROUTE_OVERFLOW_LIMIT)
+endif
+
+$(STAMPS)/eco.md5: $(D)/$(ECO_START).odb FORCE
+	$(call stamp,$(D)/$(ECO_START).odb $(LANE_SDC) flow/eco.tcl flow/extract.tcl flow/load.tcl,$(call stage_settings,ECO) $(BACKEND_SETTINGS) RCX_RULES)
 
 $(STAMPS)/finish.md5: $(D)/8_eco.odb FORCE
 	$(call stamp,$(D)/8_eco.odb $(LANE_SDC) $(LAYOUT_GDS_$(LEVEL)) flow/finish.tcl flow/load.tcl,$(call stage_settings,FINISH) CELL_GDS)
@@ -194,15 +220,31 @@ $(D)/7_route.odb: $(STAMPS)/route.md5
 
 # Shift-mode hold swaps can slow a cell that also carries a functional path, so the functional
 # setup round comes last.
+# The top's routed repair: shift-mode hold, the port registers' clock moves, then the fullrate
+# repairs, on the routed extraction with the changed nets estimated from their new global routes,
+# then every net routed again.
+ifeq ($(LEVEL),$(TOP))
+$(D)/7_reroute.odb: $(STAMPS)/reroute.md5
+	EXTRACT_FROM=7_route EXTRACT_TO=7_route openroad -no_init -exit flow/extract.tcl 2>&1 | tee $(LOGS)/7_reroute_extract.log
+	REROUTE_STEP=shift REROUTE_FROM=7_route REROUTE_TO=7_1_reroute REROUTE_SPEF=7_route \
+	  openroad -no_init -exit flow/reroute.tcl 2>&1 | tee $(LOGS)/7_reroute_shift.log
+	REROUTE_STEP=ports REROUTE_FROM=7_1_reroute REROUTE_TO=7_2_reroute REROUTE_SPEF=7_route \
+	  openroad -no_init -exit flow/reroute.tcl 2>&1 | tee $(LOGS)/7_reroute_ports.log
+	REROUTE_STEP=fullrate REROUTE_FROM=7_2_reroute REROUTE_TO=7_3_reroute REROUTE_SPEF=7_route \
+	  openroad -no_init -exit flow/reroute.tcl 2>&1 | tee $(LOGS)/7_reroute_fullrate.log
+	REROUTE_STEP=route REROUTE_FROM=7_3_reroute REROUTE_TO=7_reroute \
+	  openroad -no_init -exit flow/reroute.tcl 2>&1 | tee $(LOGS)/7_reroute_route.log
+endif
+
 $(D)/8_eco.odb: $(STAMPS)/eco.md5
-	EXTRACT_FROM=7_route EXTRACT_TO=7_route openroad -no_init -exit flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
-	ECO_FROM=7_route ECO_TO=8_1_eco ECO_MODE=fullrate ECO_SETUP=1 \
+	EXTRACT_FROM=$(ECO_START) EXTRACT_TO=$(ECO_START) openroad -no_init -exit flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
+	ECO_FROM=$(ECO_START) ECO_TO=8_1_eco ECO_MODE=fullrate ECO_SETUP=1 ECO_SPEF=$(ECO_START) \
 	  openroad -no_init -exit flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_fullrate.log
-	ECO_FROM=8_1_eco ECO_TO=8_2_eco ECO_MODE=shift ECO_SETUP=0 \
+	ECO_FROM=8_1_eco ECO_TO=8_2_eco ECO_MODE=shift ECO_SETUP=0 ECO_SPEF=$(ECO_START) \
 	  openroad -no_init -exit flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_shift.log
-	ECO_FROM=8_2_eco ECO_TO=8_3_eco ECO_MODE=gbd12 ECO_SETUP=1 \
+	ECO_FROM=8_2_eco ECO_TO=8_3_eco ECO_MODE=gbd12 ECO_SETUP=1 ECO_SPEF=$(ECO_START) \
 	  openroad -no_init -exit flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_gbd12.log
-	ECO_FROM=8_3_eco ECO_TO=8_eco ECO_MODE=fullrate ECO_SETUP=1 \
+	ECO_FROM=8_3_eco ECO_TO=8_eco ECO_MODE=fullrate ECO_SETUP=1 ECO_SPEF=$(ECO_START) \
 	  openroad -no_init -exit flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_final.log
 
 # The technology file's LEF paths count from the DEF's folder, and a wrong one drops every via with
@@ -237,6 +279,11 @@ feed-points:
 cts: $(D)/6_cts.odb
 grt: $(D)/7_grt.odb
 route: $(D)/7_route.odb
+ifeq ($(LEVEL),$(TOP))
+reroute: $(D)/7_reroute.odb
+else
+reroute: route
+endif
 eco: $(D)/8_eco.odb
 finish: $(D)/final.gds
 

@@ -18,7 +18,7 @@ set_derates
 
 # The three threshold flavours of a cell share one layout, so a swap changes no wire and the
 # extraction of the routed database stays valid through every round.
-set spef $::env(LEVEL_DIR)/7_route.spef
+set spef $::env(LEVEL_DIR)/$::env(ECO_SPEF).spef
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
