@@ -101,7 +101,7 @@ The plan was reviewed before design work by working concrete cases through it an
      - The far lanes' converter data crosses the die from the west edge to its partition. Lane 7's reaches the partition about 951 ps after the lane clock edge at the pin (333 ps of input budget and 618 ps over about 740 um), too late for a falling-edge capture even with the whole 350 ps of lane clock insertion. Found at the top's first placement.
      - serious
      - None that meets every limit. Whatever the band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Scaled from the flat clock check on cts-4 (about 0.53 ps of lane clock insertion per micron), the 350 ps insertion limit allows about 345 um, and the top's output share of 308 ps covers about 330 um. The new pin plan of row G gave lanes 4 and 3 the lowest bands, as the lanes whose limits can still be met (lane 4 about 343 um and 349 ps, an estimate), and it cuts lane 7's converter path from about 740 to about 550 um. For routing, the bands between the row and the field now go to lanes 4, 2 and 3 from the bottom (row G); after the tree of run top-8 lanes 0 to 4's converter paths meet setup (+2.1 ps on lane 3, +6.6 ps on lane 4, placement parasitics), while lanes 5 to 7 miss by 27.1, 90.8 and 148.2 ps and lanes 0 and 1's outputs by 148.2 ps. With the clock mux fenced into the strip (row H), after the tree of run top-11 lanes 0 to 5 meet setup and lanes 6 and 7 miss by 24.7 and 61.8 ps, lanes 0 and 1's outputs by 96.8 ps; a scratch routed pass without repair at global route read −547.6 ps on lane 5 and −1,011.4 ps on lane 0's outputs. Moving the capture point or the output register out of the partitions changes the plan and its latency budget, and is not proposed.
-     - top placement run top-1, clock tree runs cts-1 to cts-4 (all miss, lane 7 by 229.6 ps on cts-4) and top-8 (lane 7 by 148.2 ps), flat clock check on cts-4 (lane clock insertion 192.2 to 567.4 ps, lanes 4 to 7 fail, an estimate before routing), length estimates of the review of row G's change, sign-off of the routed top run top-27 (lanes 6 and 7's converter inputs miss by 27.4 ps at SS and 37.1 ps at FF, lanes 1 and 2's outputs by 70.8 ps at SS)
+     - top placement run top-1, clock tree runs cts-1 to cts-4 (all miss, lane 7 by 229.6 ps on cts-4) and top-8 (lane 7 by 148.2 ps), flat clock check on cts-4 (lane clock insertion 192.2 to 567.4 ps, lanes 4 to 7 fail, an estimate before routing), length estimates of the review of row G's change, sign-off of the routed top run top-27 (lanes 6 and 7's converter inputs miss by 27.4 ps at SS and 37.1 ps at FF, lanes 1 and 2's outputs by 70.8 ps at SS) and run top-29 (lane 7's converter inputs by 47.4 ps at FF, lanes 1 and 2's outputs by 73.6 ps at SS), a probe of the partitions' clock chains on top-28 (runs/top.rst)
    * - F
      - Test clocking. In shift mode the top's registers take scan_clk through the clock mux and the whole core tree (about 600 ps), while each partition's lane domain takes it straight from the scan_clk pin, so the scan inputs of the partitions missed hold by up to 510 ps and repair ran out of buffers. Inside the partition, the shift budget of the converter inputs (no earlier than the mean scan_clk arrival) needed hold delay on the converter inputs, which lengthens the functional path to C0 that the converter window of row E relies on. Found at the second pass.
      - serious

@@ -440,5 +440,15 @@ Every run below was made on this machine from the commit that its record names, 
      - 0
      - 0 router violations
      - −
+   * - top-29
+     - dmx_top, top-28's route, the routed repair stage reroute (commit f730e83), every net routed again from the guides
+     - GDS and whole sign-off (FAIL: slack, electrical; clocks open); reroute stage 2 h 0 min, its detailed route 1 h 47 min on twelve threads
+     - −33.9 in sign-off (return inputs behind the stage's hold cells, and lane 7's converter input), outputs −73.6; −60.6 on the flow's extraction after the ECO
+     - −1,089 (flow's extraction)
+     - −7.3
+     - passes in sign-off (every mode and corner)
+     - 0
+     - 0 router violations, drc passes
+     - 12,461
 
 Records: lane.rst (the partition from first placement to the routed layout), top.rst (the top's placements, clock trees and first global route), bench.rst (the testbench and the sign-off function checks).

@@ -4,9 +4,9 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off; the top is not.** The partition dmx_lane has been routed to GDS; its run lane-9 ended in SIGNOFF PASS (26 checks passed: +3.5 ps setup, +6.1 ps hold, 20.63 mW, IR drop 0.236%), and run lane-10, the same layout judged again on the frozen RTL (commit 3930345), passed with 27 checks. The current top is run top-27 (the flow of commit 6c6fb69: a resistance-aware global route and two repair rounds that mend slew and capacitance first): no router violation, through the ECO to GDS. Its whole sign-off run failed with 26 checks passed, drc, lvs, routing, equiv, gatesim (20 of 20), power (577.8 mW) and ir among them. Open on signoff/pending are slack (setup −27.4 ps at SS on lanes 6 and 7's converter inputs and −70.8 ps on lanes 1 and 2's outputs, both review row E; hold −7.7 ps at FF and −12.0 ps in shift), clocks (port skew 66.3 ps against 41.7 ps) and electrical (64 slew pins, worst 485.8 ps); top-23 read −106.6 ps, −204.7 ps, −20.4 ps, 86.6 ps and 234 slew pins. Top-27's own checks: floorplan, SLVT share (11.1%), IR feed pattern, the scan shift through all 80 chains and the 30 netlist rate switches pass; flat timing (−76.5 ps of setup at SS on row E's outputs, −7.7 ps of hold at FF as in sign-off, once the check's port budgets refer to the top's own registers) and the flat clock check (core_clk insertion 638.3 ps from the SRAMs' deliberate delay of review row I, lane_clk4 to 7 insertion up to 527.3 ps, row E) fail. Run top-28, the flow at commit 5900e8f and later, adds a third repair round at global route (−60.9 ps at SS there against top-27's −94.5 ps); routed, a sign-off run of slack, electrical and clocks alone read −23.7 ps of setup at SS and −48.3 ps at FF on the converter inputs, −77.4 ps on the outputs, hold −7.7 ps at FF and −12.5 ps in shift, and 62 slew pins at most 38.5 ps over, so the third round mended the worst slew net but not setup or hold. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates.
+**Status: the partition is signed off; the top is not.** The partition dmx_lane has been routed to GDS; its run lane-9 ended in SIGNOFF PASS (26 checks passed: +3.5 ps setup, +6.1 ps hold, 20.63 mW, IR drop 0.236%), and run lane-10, the same layout judged again on the frozen RTL (commit 3930345), passed with 27 checks. The current top is run top-29 (the flow of commit f730e83: top-28's layout through the new routed repair stage, reroute, which repairs hold, slew and the compensator port registers' clock arrivals on the routed extraction and then routes every net again from the guides), with no router violation, through the ECO to GDS. Its whole sign-off run failed with 26 checks passed, drc, lvs, routing, equiv, gatesim (20 of 20), mutants, power (579.6 mW) and ir (1.62% and 1.71%) among them. Hold now passes in every mode and corner (top-27: −7.7 ps at FF, −12.0 ps in shift) and slew misses fell from 64 pins to 9; port skew fell from 66.3 ps to 49.2 ps against 41.7 ps (25 port registers outside). Open on signoff/pending are setup (−33.9 ps at SS on compensator return inputs behind the stage's own hold cells, which sit at the input ports, and on lanes 6 and 7's converter inputs, review row E; −47.4 ps at FF), outputs (−73.6 ps on lanes 1 and 2, row E), port skew, 9 slew pins and one capacitance pin on those hold cells. Top-29's own checks: floorplan, SLVT share (11.5%), IR feed pattern, the scan shift through all 80 chains, the 30 netlist rate switches and flat hold pass; flat setup (−78.7 ps at SS on row E's outputs) and the flat clock check (core_clk insertion 660.1 ps from the SRAMs' deliberate delay of review row I, lane_clk4 to 7 insertion up to 526.4 ps, row E) fail. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates.
 
-Each figure names the run that made it, and runs/index.rst names each run's commit: the partition's sign-off figures come from run lane-9 (judged again as lane-10), the routed top's current sign-off figures from run top-27 (the flow of commit 6c6fb69, sign-off configuration as at commit dc115cd), and older rows of the table name their own runs (top-13, top-18 and the rest).
+Each figure names the run that made it, and runs/index.rst names each run's commit: the partition's sign-off figures come from run lane-9 (judged again as lane-10), the routed top's current sign-off figures from run top-29 (the flow of commit f730e83, sign-off configuration as at commit dc115cd), and older rows of the table name their own runs (top-13, top-18 and the rest).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,6 +31,11 @@ Each figure names the run that made it, and runs/index.rst names each run's comm
 | Setup on global-route parasitics, dmx_top | | −194.0 ps at SS before repair (−1,236.1 ps on top-12, −1,065.1 ps on top-9) | top-13 |
 | Sign-off of the routed top, SRAMs clocked later | SIGNOFF PASS | FAIL: 24 checks pass (drc, lvs, routing with 0 violations, power, function checks); slack, clocks and electrical open on signoff/pending; ir, levels and record failed on the run's set-up (the partition's report absent, the old figures recorded), and a run of power, ir, slack and levels with the report in place passed power, ir and levels and recorded the new figures | top-18, sign-off |
 | Sign-off of the routed top, flow of commit 6c6fb69 | SIGNOFF PASS | FAIL: 26 checks pass (drc, lvs, routing, equiv, gatesim, power 577.8 mW, ir); setup −27.4 ps (lane 7's converter input, row E), outputs −70.8 ps (lane 1, row E), hold −7.7 ps at FF and −12.0 ps in shift, port skew 66.3 ps (118 of 4,128 outside), 64 slew pins | top-27, sign-off |
+| Sign-off of the routed top, routed repair stage (flow of commit f730e83) | SIGNOFF PASS | FAIL: 26 checks pass (drc, lvs, routing, equiv, gatesim, mutants, power 579.6 mW, ir 1.62% and 1.71%); hold passes in every mode and corner; setup −33.9 ps at SS (return inputs behind the stage's hold cells, lane 7's converter input), −47.4 ps at FF, outputs −73.6 ps (lane 1, row E), port skew 49.2 ps (25 of 4,128 outside), 9 slew pins (worst 392.4 ps), 1 capacitance pin (23.81 fF against 23.04) | top-29, sign-off |
+| Setup and hold, fullrate, dmx_top, routed repair stage | 0 ps | −60.6 ps at SS (TNS −1,089 ps), −47.4 ps at FF after the ECO, hold +11.0 ps at SS and +1.6 ps at FF, on the flow's extraction (top-28: −74.4 ps, −48.3 ps, −7.5 ps) | top-29 |
+| Flat timing, top-29 with the routed partition | 0 ps | setup −78.7 ps at SS (lane 1's outputs, row E), −49.3 ps at FF (lane 7's converter input); hold passes in all six sessions (+1.6 ps at FF) | top-29, check-flat-timing |
+| Flat clocks, top-29 | 100 ps skew and 595 ps insertion for core_clk; 80 ps and 350 ps for lane_clkN | core_clk insertion 660.1 ps (an SRAM clock pin, row I), skew 325.2 ps in shift; lane_clk4 to 7 insertion 353.0 to 526.4 ps (row E), lanes 0 to 3 pass | top-29, check-clock-tree |
+| Own checks on top-29's final netlists | pass | floorplan, SLVT 11.5% of 78,074 cells, IR feed pattern, scan shift through 80 chains (2,100 cycles in 760 s), 30 rate switches (shortest pulse 416.667 ps, 240 of 240 relocks, 0 words out of order) pass | top-29, make own checks |
 | Setup, fullrate, dmx_top, routed, flow of commit 6c6fb69 | 0 ps | −68.7 ps at SS (TNS −2,204 ps), −37.1 ps at FF after the ECO, hold +14.6 ps at SS and −7.7 ps at FF, on the flow's extraction (top-23: −184.8 ps, −18.3 ps) | top-27 |
 | Setup on global-route parasitics after three repair rounds | 0 ps | −60.9 ps at SS (TNS −1,013 ps), −67.2 ps at FF; hold +23.4 ps at SS, −10.9 ps at FF; 3 slew or capacitance pins | top-28 |
 | Sign-off of slack, electrical and clocks, routed top, three repair rounds | 0 ps, 320 ps slew, 41.7 ps port skew | setup −23.7 ps at SS, −48.3 ps at FF (lane 7's converter inputs), outputs −77.4 ps (lane 1), hold −7.7 ps at FF, −12.5 ps in shift, 62 slew pins, worst 358.5 ps, port skew 66.3 ps (136 of 4,128 outside) | top-28, sign-off --only |
@@ -104,13 +109,13 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top is not signed off. Run top-27's sign-off misses stand in signoff/pending: setup on lanes 6 and 7's converter inputs (−27.4 ps at SS, −37.1 ps at FF) and lanes 1 and 2's outputs (−70.8 ps), both review row E; hold at FF on a scan link between compensator return registers and on return inputs (−7.7 ps) and on scan inputs in shift (−12.0 ps); port skew (66.3 ps against 41.7 ps); 64 slew pins, three of them on one net driven by an INVx2 (485.8 ps), the rest at most 52.3 ps over (runs/top.rst). The flow's ECO stage swaps threshold flavours only, which mends no slew and adds no hold buffer. Run top-28 (commit 5900e8f, a third repair round at global route) reached −60.9 ps of setup at SS there, and routed read −23.7 ps at SS, −48.3 ps at FF, −77.4 ps on the outputs and 62 slew pins at most 38.5 ps over in a sign-off run of slack and electrical (runs/top.rst).
-- Review row E (serious): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Every remaining setup miss of top-27 is one of these paths. On top-27's global route the long nets between repeaters on them that routed on M2 in the band between the partition row and the SRAM field, whose M6 carries lanes 4, 2 and 3's buses, took up to 183 ps each (runs/top.rst). Lane clock insertion on lanes 4 to 7 (352.8 to 527.3 ps against 350 ps) fails for the same distance. Moving the capture point or the output register changes the plan's latency budget.
+- The top is not signed off. Run top-29's sign-off misses stand in signoff/pending: setup −33.9 ps at SS on compensator return inputs and on lanes 6 and 7's converter inputs, −47.4 ps at FF on lane 7's (row E); lanes 1 and 2's outputs −73.6 ps (row E); port skew 49.2 ps against 41.7 ps (25 port registers outside at SS, 23 at TT and FF); 9 slew pins and one capacitance pin. The return-input setup, the capacitance pin and the worst slew pins come from the routed repair stage's own hold cells: its hold repair judged the new nets on placement estimates and put HB4xp67 delay cells at the input ports, which once routed drive the whole wire to the register's repeater (317 ps of slew, +120 ps of hold left at FF on the worst). The next pass of the stage should keep its paths' setup slack in the hold repair (-setup_margin) or estimate the changed nets from the global route, and judge the port moves at TT and FF too (runs/top.rst, Top-29).
+- Review row E (serious): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Every remaining setup miss of top-27 is one of these paths, and of top-29 all but the return inputs behind the routed repair's hold cells. A probe of the partitions' clock chains on top-28 found room for about three BUFx4 stages less on lane 1's core_clk pin (its launched hold +47.0 ps at FF) and two on lane 0's, which would move their outputs' setup by about as much; it needs a plan for the partitions' scan_clk pins, which hang on the same chain, and a new tree and route (runs/top.rst). On top-27's global route the long nets between repeaters on them that routed on M2 in the band between the partition row and the SRAM field, whose M6 carries lanes 4, 2 and 3's buses, took up to 183 ps each (runs/top.rst). Lane clock insertion on lanes 4 to 7 (352.8 to 527.3 ps against 350 ps) fails for the same distance. Moving the capture point or the output register changes the plan's latency budget.
 - RTL freeze is declared at commit 3930345, after the last two RTL changes that the runs called for: review row K (a reset register in each buffer unit for its falling-edge SRAM registers, which took a half-cycle reset path across the die out of top-17's and top-18's worst setup paths) and review row L (the switch controller's first request after a core reset carries the refreshed PATH_N, found by the testbench's refresh run). Bench, coverage and mutants pass on it (bench-7), and coverage is in CI. From here an RTL change needs a reason from a report, a review or a failing test. Review row E stays open as a plan item, since moving the capture point or the output register changes the plan's latency budget. Runs top-23 and top-27 are routed tops on the frozen RTL.
 - Review row I: the falling edge of core_clk still lags its rising edge at SS after the inverter trunk; run top-18 clocks the SRAMs later instead (CTS_MACRO_DELAY): after its tree, 563 of 1,785 violating endpoints were SRAM inputs (top-13: 7,427 of 7,912; placement parasitics, scan enable free).
-- The compensator port registers' clock (review rows H and I): 118 of 4,128 outside the 41.7 ps window in top-27's sign-off (66.3 ps; top-23: 389, 86.6 ps), whole leaves early or late once routed. Leaf moves planned on top-18's routed timing left none outside on an estimate, but the routed ECO round that carried them, with the slew, capacitance and hold repairs, did not finish its detailed route (DRT-1231 on unchanged registers' scan pins, branch s10-eco), so it is not in the flow. The same round without the clock moves, tried on top-23's routed database, stopped three times on DRT-1231 at untouched scan pins, each restart with more violations (runs/top.rst). The routed database's slew, capacitance and hold misses are therefore mended before the detailed route or not at all.
-- IR drop at the top (review row 12) passes: 1.62% VDD and 1.71% VSS against 2.5% in top-27's sign-off (top-23: 1.63% and 1.75%) with the M6 pair centred on the partitions' pin middles (commit 902baed) and feed points every 20 um.
-- Flat checks of the routed top-27 with lane-9 fail, as top-23's and top-18's did. Flat timing reads −76.5 ps of setup at SS (the outputs of review row E) and −7.7 ps of hold at FF, the top's own sign-off figures. The earlier difference on the return inputs (−23.3 ps on 278 endpoints) is traced: read flat, the constraints' helper took core_clk's mean arrival, from which the top's port budgets count, over the partitions' registers too (347.1 ps against 364.6 ps at FF), and the check now leaves them out as sign-off does (runs/top.rst). The flat clock check fails core_clk insertion (638.3 ps against 595 ps) and skew (303.4 ps in shift against 100 ps), both from the SRAMs' deliberate clock delay of review row I, and lane_clk4 to 7 insertion (352.8 to 527.3 ps against 350 ps, row E). The scan shift simulation and the netlist rate-switch check pass on top-27's final netlists.
+- The compensator port registers' clock (review rows H and I): 25 of 4,128 outside the 41.7 ps window at SS in top-29's sign-off (49.2 ps; top-27: 118, 66.3 ps), after the routed repair stage's 139 leaf moves; 23 fall outside at TT and at FF, where top-27 had 2 and 1, so some moves overshoot by about a stage. The routed ECO rounds of branch s10-eco, which routed incrementally, stopped on DRT-1231; the stage routes every net again instead (runs/top.rst).
+- IR drop at the top (review row 12) passes: 1.62% VDD and 1.71% VSS against 2.5% in top-29's sign-off, as in top-27's (top-23: 1.63% and 1.75%) with the M6 pair centred on the partitions' pin middles (commit 902baed) and feed points every 20 um.
+- Flat checks of the routed top-29 with lane-9: flat hold passes in all six sessions (+1.6 ps at FF), flat setup fails on review row E (−78.7 ps at SS on lane 1's outputs, −49.3 ps at FF on lane 7's converter input). The earlier flat/sign-off hold difference on the return inputs (top-27: −23.3 ps flat against −7.7 ps) is traced: read flat, the constraints' helper took core_clk's mean arrival, from which the top's port budgets count, over the partitions' registers too (347.1 ps against 364.6 ps at FF), and the check now leaves them out as sign-off does; on top-27 it then reads sign-off's −7.7 ps (runs/top.rst). The flat clock check fails core_clk insertion (660.1 ps against 595 ps) and skew (325.2 ps in shift against 100 ps), both from the SRAMs' deliberate clock delay of review row I, and lane_clk4 to 7 insertion (353.0 to 526.4 ps against 350 ps, row E). The scan shift simulation and the netlist rate-switch check pass on top-29's final netlists.
 - Mutants: two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release; four of the control draw (16 of 20), all in the status crossing of the ring nodes, where a read still returns a whole snapshot at most one handshake round older or newer and the interface manual bounds a status read only as about 20 ring_clk cycles old (runs/bench.rst, bench-6 and bench-7).
-- The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The IR feed pattern check (make check-feed-pattern, seen to fail on a copy with a point removed and one with a point moved off its strap) passes at the 20 um pitch on run top-27's final database.
+- The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The IR feed pattern check (make check-feed-pattern, seen to fail on a copy with a point removed and one with a point moved off its strap) passes at the 20 um pitch on run top-29's final database.
 - The plan's cell figures are off: the partition is 9% under 24,000 because the shift-add gain, not the skew shifter, dominates its size, and the top is 2.7 times the plan's 16,000 because of its 13,969 registers. The locked limits say 48,000 and 32,000 cells, twice the requirements' figures.
