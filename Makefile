@@ -29,6 +29,7 @@ signoff:
 	$(MAKE) LEVEL=$(PARTITION) finish
 	-signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION) -j 8 --record
 	-$(MAKE) LEVEL=$(TOP) finish ABSTRACT_SOURCE=final
+	-$(MAKE) LEVEL=$(TOP) abstract ABSTRACT_SOURCE=final
 	-signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 8 --record
 	$(MAKE) -k own-checks ABSTRACT_SOURCE=final
 	@for level in $(PARTITION) $(TOP); do \

@@ -89,7 +89,7 @@ The test command, which CI runs through `.ci/run`:
 
     make -j 4 ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the partition is tested where it stands in the top, so its own configuration is held to lock and design there), the partition's flow through placement and its abstract, `signoff run --early` on the placed partition and on the top's synthesized netlist, and the floorplan and scan check on the placed partition. `make` builds both levels through placement (partition first, then the top with the partition's abstract), `make LEVEL=dmx_lane finish` continues the partition through the clock tree (cts), global routing with its repair (grt), detailed routing (route) and the ECO stage (eco) to GDS, each stage a target of its own (the top has one more, reroute, between route and eco: hold, slew and port-register clock repairs on the routed extraction, then every net routed again from the guides), and `make signoff` builds both levels to GDS, runs `signoff run` on each with --record and then the project's own checks (`make own-checks`). Required tools: OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off tool. Only SIGNOFF PASS from it counts as signed off; open items stand in signoff/pending with their reasons.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the partition is tested where it stands in the top, so its own configuration is held to lock and design there), the partition's flow through placement and its abstract, `signoff run --early` on the placed partition and on the top's synthesized netlist, and the floorplan and scan check on the placed partition. `make` builds both levels through placement (partition first, then the top with the partition's abstract), `make LEVEL=dmx_lane finish` continues the partition through the clock tree (cts), global routing with its repair (grt), detailed routing (route) and the ECO stage (eco) to GDS, each stage a target of its own (the top has one more, reroute, between route and eco: hold, slew and port-register clock repairs on the routed extraction, then every net routed again from the guides), and `make signoff` builds both levels to GDS, writes the top's hand-off LEF and Liberty views (one session a corner, as the partition's), runs `signoff run` on each with --record and then the project's own checks (`make own-checks`). Required tools: OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off tool. Only SIGNOFF PASS from it counts as signed off; open items stand in signoff/pending with their reasons.
 
 ## Layout of the repository
 
