@@ -493,7 +493,7 @@ Every run below was made on this machine from the commit that its record names, 
    * - top-32
      - dmx_top, branch fix-forward (commit 6184542): forwarded clock enable kept, gates fenced at their pins, north and east ports against north_clk and east_clk; lane-12's views
      - clock tree; global route running
-     - −265.0 after the tree (lane 7's converter inputs −296.2 at FF, row E)
+     - −265.0 after the tree (lane 7's converter inputs −296.2 at FF, review row E)
      - −88,380
      - −
      - +23.6 (SS), +2.8 (FF)
