@@ -23,6 +23,8 @@ Each figure names the run that made it, and runs/index.rst names each run's comm
 | Setup, fullrate, SS, dmx_top, new pin plan | 0 ps | −173.0 ps after the clock tree, on placement parasitics | top-5 |
 | Setup, fullrate, SS, dmx_top, SRAM enables unshared | 0 ps | −148.2 ps after the clock tree, on placement parasitics, all on review row E's paths (lane 7's converter inputs, lanes 0 and 1's outputs) | top-8 |
 | Setup after the tree, dmx_top, repaired RTL | 0 ps | −130.7 ps at SS (TNS −44,117 ps, lane 1's outputs, review row E), −58.7 ps at FF; hold +23.0 ps and +2.9 ps before the shift-mode hold repair, on placement parasitics | top-31 |
+| Detailed route and routed repair, dmx_top, repaired RTL | 0 violations, 0 ps | 0 router violations (2 h 39 min); on the routed extraction −100.7 ps at SS (TNS −6,156 ps), −26.8 ps at FF, hold +9.7 ps and +1.8 ps after the routed repair stage's hold and slew repairs, no slew or capacitance pin | top-31 |
+| Forwarded clocks at their last buffer, after the registers' mean | | north_clk +246 ps (SS), +120 ps (FF) with its gate at the die's centre (top-31's tree, enable freed in a scratch session); with the gates fenced at their pins north_clk +26.5 and +8.8 ps, east_clk +55.4 and +26.4 ps (branch fix-forward) | top-31 and top-32, scratch one-corner sessions on placement parasitics |
 | Setup, fullrate, SS, dmx_top, corrected floorplan | 0 ps | −96.8 ps after the clock tree, on placement parasitics, all on review row E's paths (lanes 0 and 1's outputs, lanes 6 and 7's converter inputs) | top-11 |
 | Hold after the tree, dmx_top | 0 ps | +9.0 ps at FF (fullrate), +10.0 ps in shift after repair | top-11 |
 | Global route overflow, dmx_top | 0 | 0 units, 8 min 57 s (1,435 units in 3 h 34 min on top-12 before the partition's routing view) | top-13, the flow's global route |
