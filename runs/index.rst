@@ -482,7 +482,7 @@ Every run below was made on this machine from the commit that its record names, 
      - 10,928 (placed)
    * - top-31
      - dmx_top, both rounds of repairs (commit 31f161a), lane-12's views
-     - global route, no overflow; −80.4 at SS and −5.3 at FF before its repair rounds, −161.4 (TNS −1,472) and −39.8 after three; detailed route started
+     - detailed route with no violation (2 h 39 min); routed repair stage −100.7 at SS and −26.8 at FF on the routed extraction, hold +9.7 and +1.8; its full route from the guides with no violation; ECO, GDS and sign-off running at this record
      - −130.7 after the tree (lane 1's outputs, row E)
      - −44,117
      - −
@@ -492,7 +492,7 @@ Every run below was made on this machine from the commit that its record names, 
      - 11,015 (placed)
    * - top-32
      - dmx_top, branch fix-forward (commit 6184542): forwarded clock enable kept, gates fenced at their pins, north and east ports against north_clk and east_clk; lane-12's views
-     - clock tree; global route running
+     - global route, no overflow; −76.4 at SS and −20.0 at FF before its repair rounds, −107.1 (TNS −2,103) and −69.7 after three; not routed
      - −265.0 after the tree (lane 7's converter inputs −296.2 at FF, review row E)
      - −88,380
      - −
