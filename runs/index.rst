@@ -482,7 +482,7 @@ Every run below was made on this machine from the commit that its record names, 
      - 10,928 (placed)
    * - top-31
      - dmx_top, both rounds of repairs (commit 31f161a), lane-12's views
-     - detailed route with no violation (2 h 39 min); routed repair stage −100.7 at SS and −26.8 at FF on the routed extraction, hold +9.7 and +1.8; its full route from the guides with no violation; ECO, GDS and sign-off running at this record
+     - detailed route with no violation (2 h 39 min); routed repair stage −100.7 at SS and −26.8 at FF on the routed extraction, hold +9.7 and +1.8; its full route from the guides with no violation; after the ECO −72.2 at SS (out_data6[108], row E) and −26.7 at FF, hold −14.9 at FF (lane 5's return registers); GDS and sign-off running at this record
      - −130.7 after the tree (lane 1's outputs, row E)
      - −44,117
      - −
