@@ -18,16 +18,12 @@ dmx_lane,wire_length_um,153581
 dmx_top,bench_cycles,425779
 dmx_top,bench_lane_gsps,19.2008
 dmx_top,bench_release_latency_cycles,10
-dmx_top,cell_area_um2,12461.1
+dmx_top,cell_area_um2,12005.4
 dmx_top,core_area_um2,195870
 dmx_top,die_area_um2,197827
-dmx_top,excepted_endpoints,1736
-dmx_top,exceptions,27
-dmx_top,hold_slack_ns,0.001397
-dmx_top,max_delays_ns,0.8333
+dmx_top,hold_slack_ns,-0.007599
 dmx_top,period_ns,0.8333
-dmx_top,power_mw,579.643
-dmx_top,setup_slack_ns,-0.073581
-dmx_top,synth_cells,43786
-dmx_top,timed_endpoints,140919
-dmx_top,wire_length_um,3.68043e+06
+dmx_top,power_mw,585.476
+dmx_top,setup_slack_ns,-0.052838
+dmx_top,synth_cells,44151
+dmx_top,wire_length_um,3.79389e+06

@@ -4,7 +4,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off; the top is not.** After the RTL freeze, five RTL faults and two constraints weaker than the documents were found, and a review of their first fixes found four more faults (review rows M to T). All were repaired with a test each (bench-8) and taken through a new run of both levels. The partition of the repaired RTL, run lane-12, is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+4.9 ps setup, +7.0 ps hold, 21.97 mW, IR drop 0.204%). The top on the repaired RTL, run top-31, has passed its clock tree (−130.7 ps at SS and −58.7 ps at FF on placement parasitics, the worst paths on review row E), its global route (no overflow) and its detailed route (no violation, 2 h 39 min); on the routed extraction its routed repair stage read −100.7 ps at SS and −26.8 ps at FF, hold +9.7 ps and +1.8 ps, with no slew or capacitance pin; after that stage's full route from the guides (no violation) and the ECO's flavour swaps the flow reads −72.2 ps at SS (lanes 1 and 6's outputs, row E) and −26.7 ps at FF, and hold −14.9 ps at FF on lane 5's return registers (−11.8 ps in shift). Its GDS and hand-off views are written; its whole sign-off (started 04:20) had, when this was written, passed lock, size, placement, design, structure, equiv, bench, crossings, coverage, grid, lvs, parasitics, corners, rtl, macros, power and mutants and failed slack (setup −15.4 ps at SS on lane 5's return inputs, −26.7 ps at FF on lane 6's converter input, outputs −52.8 ps on lane 6, row E; hold −7.6 ps at FF on a scan link in lane 5's block buffer), electrical (4 slew pins up to 348.3 ps), gatesim (the synthesized netlist's workload run, seed 3: a 0 ps core_clk pulse at 5 ns, not traced) and ir (2.58% VDD, 2.86% VSS against 2.5%, not traced), and drc passed; sdc, exceptions, clocks and constrained ended in ERROR (their timing audit session did not finish within 60 minutes, not traced), and routing and the rest were still running; signoff/pending now holds top-31's rows, so the top's routed figures below, and its rows in signoff/pending, are still those of run top-29 on the RTL before the repairs. Top-29 is routed with no router violation through the ECO to GDS; its whole sign-off run failed with 26 checks passed, drc, lvs, routing, equiv, gatesim (20 of 20), mutants, power (579.6 mW) and ir (1.62% and 1.71%) among them, and hold passing in every mode and corner. Open on signoff/pending are its setup (−33.9 ps at SS on compensator return inputs behind the routed repair stage's own hold cells and on lanes 6 and 7's converter inputs, review row E; −47.4 ps at FF), outputs (−73.6 ps on lanes 1 and 2, row E), port skew (49.2 ps against 41.7 ps), 9 slew pins and one capacitance pin on those hold cells. Its own checks: floorplan, SLVT share (11.5%), IR feed pattern, the scan shift through all 80 chains, the 30 netlist rate switches and flat hold pass; flat setup (−78.7 ps at SS, row E) and the flat clock check (core_clk insertion 660.1 ps, review row I; lane_clk4 to 7 insertion up to 526.4 ps, row E) fail. The north and east port budgets of top-31 (and top-29) are timed from core_clk's mean arrival, not from north_clk and east_clk at their pins (review row R). The cause is now known: synthesis had replaced the forwarded clock gates' enable register by a TIEHI cell, and the timer passes no edge through an ICG whose enable is held at 1. Branch fix-forward keeps the register, fences each gate inside its pin and times the ports from the forwarded clocks in fullrate and gbd12; its top, run top-32, has passed its clock tree and its global route (no overflow) and is not routed, so the branch is not merged. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates.
+**Status: the partition is signed off; the top is not.** After the RTL freeze, five RTL faults and two constraints weaker than the documents were found, and a review of their first fixes found four more faults (review rows M to T). All were repaired with a test each (bench-8) and taken through a new run of both levels. The partition of the repaired RTL, run lane-12, is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+4.9 ps setup, +7.0 ps hold, 21.97 mW, IR drop 0.204%). The top on the repaired RTL, run top-31, has passed its clock tree (−130.7 ps at SS and −58.7 ps at FF on placement parasitics, the worst paths on review row E), its global route (no overflow) and its detailed route (no violation, 2 h 39 min); on the routed extraction its routed repair stage read −100.7 ps at SS and −26.8 ps at FF, hold +9.7 ps and +1.8 ps, with no slew or capacitance pin; after that stage's full route from the guides (no violation) and the ECO's flavour swaps the flow reads −72.2 ps at SS (lanes 1 and 6's outputs, row E) and −26.7 ps at FF, and hold −14.9 ps at FF on lane 5's return registers (−11.8 ps in shift). Its GDS and hand-off views are written; its whole sign-off (started 04:20) had, when this was written, passed lock, size, placement, design, structure, equiv, bench, crossings, coverage, grid, lvs, parasitics, corners, rtl, macros, power and mutants and failed slack (setup −15.4 ps at SS on lane 5's return inputs, −26.7 ps at FF on lane 6's converter input, outputs −52.8 ps on lane 6, row E; hold −7.6 ps at FF on a scan link in lane 5's block buffer), electrical (4 slew pins up to 348.3 ps), gatesim (the synthesized netlist's workload run, seed 3: a 0 ps core_clk pulse at 5 ns, not traced) and ir (2.58% VDD, 2.86% VSS against 2.5%, not traced), and drc passed; sdc, exceptions, clocks and constrained ended in ERROR (their timing audit session did not finish within 60 minutes, not traced), and routing, levels and goals passed: SIGNOFF FAIL with 21 checks passed (power 585.5 mW); signoff/pending now holds top-31's rows, so the top's routed figures below, and its rows in signoff/pending, are still those of run top-29 on the RTL before the repairs. Top-29 is routed with no router violation through the ECO to GDS; its whole sign-off run failed with 26 checks passed, drc, lvs, routing, equiv, gatesim (20 of 20), mutants, power (579.6 mW) and ir (1.62% and 1.71%) among them, and hold passing in every mode and corner. Open on signoff/pending are its setup (−33.9 ps at SS on compensator return inputs behind the routed repair stage's own hold cells and on lanes 6 and 7's converter inputs, review row E; −47.4 ps at FF), outputs (−73.6 ps on lanes 1 and 2, row E), port skew (49.2 ps against 41.7 ps), 9 slew pins and one capacitance pin on those hold cells. Its own checks: floorplan, SLVT share (11.5%), IR feed pattern, the scan shift through all 80 chains, the 30 netlist rate switches and flat hold pass; flat setup (−78.7 ps at SS, row E) and the flat clock check (core_clk insertion 660.1 ps, review row I; lane_clk4 to 7 insertion up to 526.4 ps, row E) fail. The north and east port budgets of top-31 (and top-29) are timed from core_clk's mean arrival, not from north_clk and east_clk at their pins (review row R). The cause is now known: synthesis had replaced the forwarded clock gates' enable register by a TIEHI cell, and the timer passes no edge through an ICG whose enable is held at 1. Branch fix-forward keeps the register, fences each gate inside its pin and times the ports from the forwarded clocks in fullrate and gbd12; its top, run top-32, has passed its clock tree and its global route (no overflow) and is not routed, so the branch is not merged. The table gives what has been measured and by which run (runs/index.rst, with a record of each). Figures that rest on the typical-only SRAM model, on a partition model taken before routing or on placement parasitics are estimates.
 
 Each figure names the run that made it, and runs/index.rst names each run's commit: the partition's sign-off figures come from run lane-12 (the repaired RTL, configuration of commit 31f161a), the routed top's current sign-off figures from run top-29 (the flow of commit f730e83, sign-off configuration as at commit dc115cd), and older rows of the table name their own runs (top-13, top-18 and the rest).
 
@@ -114,7 +114,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
 - The top is not signed off. Run top-29's sign-off misses stand in signoff/pending: setup −33.9 ps at SS on compensator return inputs and on lanes 6 and 7's converter inputs, −47.4 ps at FF on lane 7's (row E); lanes 1 and 2's outputs −73.6 ps (row E); port skew 49.2 ps against 41.7 ps (25 port registers outside at SS, 23 at TT and FF); 9 slew pins and one capacitance pin. The return-input setup, the capacitance pin and the worst slew pins come from the routed repair stage's own hold cells: its hold repair judged the new nets on placement estimates and put HB4xp67 delay cells at the input ports, which once routed drive the whole wire to the register's repeater (317 ps of slew, +120 ps of hold left at FF on the worst). The next pass of the stage should keep its paths' setup slack in the hold repair (-setup_margin) or estimate the changed nets from the global route, and judge the port moves at TT and FF too (runs/top.rst, Top-29).
-- The top on the repaired RTL, run top-31, is routed with no router violation, through its ECO and to GDS, and is not signed off: its sign-off failed slack, electrical, gatesim and ir (signoff/pending, runs/top.rst, Top-31 routed), and its sdc, exceptions, clocks and constrained checks ended in ERROR (a timing audit session over 60 minutes); drc passed, and routing and the remaining checks had not ended when this was written. The flow's final report reads −54.2 ps at SS, −26.7 ps at FF and hold −7.6 ps at FF. The table's older top rows are top-29's, on the RTL before the repairs.
+- The top on the repaired RTL, run top-31, is routed with no router violation, through its ECO and to GDS, and is not signed off: its sign-off failed slack, electrical, gatesim and ir (signoff/pending, runs/top.rst, Top-31 routed), and its sdc, exceptions, clocks and constrained checks ended in ERROR (a timing audit session over 60 minutes); drc, routing, lvs, equiv, power (585.5 mW) and 17 other checks passed: SIGNOFF FAIL, 21 passed. The flow's final report reads −54.2 ps at SS, −26.7 ps at FF and hold −7.6 ps at FF. The table's older top rows are top-29's, on the RTL before the repairs.
 - Review row R: on main the north and east port budgets are timed from core_clk's mean arrival at the top's registers, not from north_clk and east_clk at their pins. The cause: the top's synthesis replaced the forwarded clock gates' enable register (a constant D behind an enable) by a TIEHI cell, and the timer passes no rising edge through an ICG whose ENA is held at 1, so clocks generated on the ports had no latency. Measured with the enable freed in a scratch session on top-31's tree, core_clk reaches north_clk's last buffer 246 ps (SS) and 120 ps (FF) after the registers' mean (its gate stood at the die's centre, 182 um from its pin) and east_clk's 55 ps and 14 ps after it. Branch fix-forward (not merged) keeps the register, fences each gate inside its pin, names the budgets against north_clk and east_clk in fullrate and gbd12 (the flow's two-corner sessions count from the pin driving each forwarded port, with 80 ps and 60 ps added to the output delays, because the timer gives a generated clock one corner's latency at every corner in such a session), keeps shift mode on the mean (test_mode holds the gates' SE at 1, which the timer also passes no edge through), and adds the check forward-gates, which fails top-31's netlist and two tied self-test copies. On its top, run top-32, the forwarded clocks reach their last buffers 26.5 ps (SS) and 8.8 ps (FF) after the mean for north_clk and 55.4 ps and 26.4 ps for east_clk (tree stage, placement parasitics); top-32 has passed its global route with no overflow (−76.4 ps at SS before repair) and has no detailed route or sign-off yet.
 - The testbench's runs take 37.5 s in all (CI run on commit e42230c) against the plan's 40 s, and 47 s when the machine is loaded by layout runs (bench-8), so the margin is small.
 - Weaknesses found in this session's work and not mended: raw_data's partition budget (50% output delay) gives the whole half-cycle path to the partition and leaves the top's wire none (specification, Port budgets); the 450-cycle hold keeps out_valid low for at least 450 core cycles after every core reset; clk_rst_n's 4-cycle minimum for running sources is met with no margin when the new falling-edge synchronizer's first stage goes metastable; a running scan_clk is cleared by its own branch about 10 ns before the ring_clk count can act, which holds only while ring_clk is no faster than 100 MHz; the stale-return test passes with any hold above about 396 cycles.
