@@ -22,6 +22,7 @@ module dmx_lane_elastic_buffer (
   logic [2:0] distance;
   logic [3:0] lock_count;
   logic       search_start;
+  logic       search_end;
   logic       distance_ok;
   logic       word_good;
   logic       word_ok;
@@ -55,12 +56,16 @@ module dmx_lane_elastic_buffer (
 
   assign restart = core_restart | restart_settle;
 
-  // lock checks. the first cycle of a search takes only distance 1, so that the lock count starts
-  // at the read point whatever the pointer held before (its reset value, or a load that the
-  // synchronizer had not yet caught up with)
+  // lock checks. the first and the last cycle of a search take only distance 1: the first so that
+  // the lock count starts at the read point whatever the pointer held before (its reset value, or a
+  // load that the synchronizer had not yet caught up with), the last so that a writer whose rate or
+  // phase changed during the count (lane clocks that follow a rate switch late) cannot lock the
+  // lane at distance 0 or 2. the cycles between take any distance in {0, 1, 2}, so that jitter at a
+  // coincident phase does not stop the count
   assign search_start = !locked && lock_count == 4'd0;
+  assign search_end = !locked && lock_count == 4'd15;
   assign distance = write_pointer - read_pointer;
-  assign distance_ok = search_start ? distance == 3'd1 : distance <= 3'd2;
+  assign distance_ok = (search_start || search_end) ? distance == 3'd1 : distance <= 3'd2;
   assign word_good = entry_lap[read_pointer[1:0]] == read_pointer[2];
   assign word_ok = distance_ok & word_good;
 
