@@ -193,11 +193,11 @@ module dmx_top (
 
   // the forwarded clocks are gated leaves of the core_clk tree, so they carry its insertion
   // delay. the enable is a register rather than a tie so that the gates are timed, and it is
-  // never cleared again so that a core reset does not stop the neighbors' clocks
+  // never cleared again so that a core reset does not stop the neighbors' clocks. its next value
+  // reads the register itself because synthesis folds a constant loaded under an enable into a
+  // tie, and the timer passes no rising edge through a gate whose enable is tied high
   always_ff @(posedge core_clk) begin
-    if (core_reset_n) begin
-      forward_enable <= 1'b1;
-    end
+    forward_enable <= forward_enable | core_reset_n;
   end
 
   dmx_clock_gate u_north_clock_gate (
