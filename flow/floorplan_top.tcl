@@ -195,7 +195,12 @@ foreach inst $mux_cells {
   $mux_group addInst $inst
 }
 
-# north: each lane's compensator ports spread over its own lane pitch, drain and return interleaved
+# north: each lane's compensator ports spread over its own lane pitch, drain and return interleaved.
+# north_clk takes the slot over the SRAM channel in lane 3's span, so that its clock gate can stand
+# under the pin.
+set channel_x0 [micron [[[$block findInst u_buffers3.u_delay.u_bank_odd.u_ram] getBBox] xMax]]
+set channel_x1 [micron [[[$block findInst u_buffers3.u_block_buffer.u_bank0.u_ram] getBBox] xMin]]
+set channel_centre [expr {($channel_x0 + $channel_x1) / 2}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set pins {}
   foreach drain [ports cmp_blk_data$lane*] return [ports cmp_ret_data$lane*] {
@@ -204,10 +209,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set middle [expr {[llength $pins] / 2}]
   set pins [concat [lrange $pins 0 $middle-1] [ports cmp_blk_valid$lane] [ports cmp_blk_sob$lane] \
     [ports cmp_ret_valid$lane] [ports cmp_ret_sob$lane] [lrange $pins $middle end]]
-  if {$lane == 3} {
-    lappend pins north_clk
-  }
   set x [expr {$margin + $lane * $pitch}]
+  if {$lane == 3} {
+    set slot [expr {round(($channel_centre - $x) / $pitch * ([llength $pins] + 1) - 0.5)}]
+    set pins [linsert $pins $slot north_clk]
+  }
   spread_pins $pins north {M5 M7} $x [expr {$x + $pitch}]
 }
 
@@ -302,6 +308,36 @@ for {set bit 64} {$bit < 80} {incr bit} {
 set x [expr {$margin + 4 * $pitch}]
 spread_pins $centre south {M5 M7} [expr {$x - $pitch + 48}] [expr {$x + 12}]
 
+# Each forwarded clock gate is fenced beside its pin, so that north_clk and east_clk leave the tree
+# at a leaf next to the port. Left free, north_clk's gate stood at the die's centre, 182 um from its
+# pin, and the clock reached the port 246 ps (SS) after core_clk's mean (scratch session on run
+# top-31's tree, the gate's enable freed). The north fence lies in the channel under the pin, the
+# east one in the rows below the SRAM field's halo next to the pin.
+proc pin_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set north_pin [pin_centre north_clk]
+set east_pin [pin_centre east_clk]
+if {[lindex $north_pin 0] < $channel_x0 + $halo + 3 || [lindex $north_pin 0] > $channel_x1 - $halo - 3} {
+  error "north_clk pin at x [lindex $north_pin 0] um is not over the channel $channel_x0 to $channel_x1 um"
+}
+set core_right [expr {$margin + $core_width}]
+set east_top [expr {$field_y - $halo - $row_height}]
+set gate_fences [list \
+  u_north_clock_gate.u_icg [list [expr {[lindex $north_pin 0] - 3}] [expr {$core_top - 1.62}] [expr {[lindex $north_pin 0] + 3}] $core_top] \
+  u_east_clock_gate.u_icg [list [expr {$core_right - 6}] [expr {$east_top - 1.62}] $core_right $east_top]]
+foreach {name box} $gate_fences {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no forwarded clock gate $name"
+  }
+  set fence [odb::dbRegion_create $block $name]
+  $fence setRegionType EXCLUSIVE
+  odb::dbBox_create $fence {*}[lmap value $box {dbu $value}]
+  [odb::dbGroup_create $fence $name] addInst $gate
+}
+
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {
@@ -318,6 +354,8 @@ report_line $report [format "lane pitch P %.3f um, SRAM channel c %.3f um, parti
 report_line $report [format "die %.3f x %.3f um (ratio %.4f), core %.3f x %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
 report_line $report "partition [$open_layer getName] routing blockages: $blockages, beside the routing view's pin bands"
+report_line $report [format "north_clk pin at x %.3f um over the channel %.3f to %.3f um, east_clk pin at y %.3f um; gates fenced inside them" \
+  [lindex $north_pin 0] $channel_x0 $channel_x1 [lindex $east_pin 1]]
 report_line $report [format "strip %.2f um, partitions %.2f to %.2f um, band %.2f um, SRAM field %.2f to %.2f um" \
   [expr {$lane_y - $margin}] $lane_y [expr {$lane_y + $lane_height}] [expr {$field_y - $lane_y - $lane_height}] \
   $field_y $field_top]
