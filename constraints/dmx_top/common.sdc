@@ -17,21 +17,50 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
-# the compensator and the output receiver clock these ports from north_clk and east_clk, which leave
-# the tree at its leaf latency. the delays count from core_clk's mean arrival at the registers,
-# because the timer gives a clock generated on an output port no latency at all, and a budget named
-# against north_clk or east_clk is then counted from the mux output (the east outputs read -713.7 ps
-# after run top-30's tree).
+# the compensator and the output receiver clock these ports from north_clk and east_clk as they
+# leave our pins, so each budget counts from the forwarded clock at its pin.
+#
+# with several corners in one session the timer gives a generated clock one corner's latency at all
+# of them (the fast corner read east_clk's gate at the slow corner's 1,188 ps), so the flow's
+# two-corner sessions count these ports from core_clk at the pin that drives each forwarded port,
+# which every corner times right. against one-corner sessions on run top-32's tree that read the
+# outputs 35 to 77 ps optimistic in setup and 39 to 66 ps in hold, and the inputs 1 to 40 ps
+# pessimistic, so the output delays there carry 80 ps (setup) and 70 ps (hold) more.
+#
+# shift mode holds the gates' test enable at 1, through which the timer passes no rising edge, so
+# there the ports count from core_clk's mean.
+if {![info exists forwarded_from_mean]} {
+  set forwarded_from_mean 0
+}
+set stand_in [expr {!$forwarded_from_mean && [info exists ::clock_tree_built] && $::clock_tree_built && [sta::multi_scene]}]
+proc forwarded_clock {clock} {
+  upvar forwarded_from_mean from_mean stand_in stand_in core core
+  if {$from_mean} {
+    return $core
+  }
+  if {!$stand_in} {
+    return [list -clock $clock]
+  }
+  set driver [get_pins -quiet -of_objects [get_nets $clock] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "forwarded clock $clock has no single driver pin"
+  }
+  return [list -clock core_clk -reference_pin $driver]
+}
+set north [forwarded_clock north_clk]
+set east [forwarded_clock east_clk]
+set output_setup_margin [expr {$stand_in ? 80 : 0}]
+set output_hold_margin [expr {$stand_in ? 70 : 0}]
 
 # compensator, north edge
-set_output_delay {*}$core -max [expr {0.5 * $core_period}] [get_ports cmp_blk_*]
-set_output_delay {*}$core -min 0 [get_ports cmp_blk_*]
-set_input_delay {*}$core -max [expr {0.5 * $core_period}] [get_ports cmp_ret_*]
-set_input_delay {*}$core -min 0 [get_ports cmp_ret_*]
+set_output_delay {*}$north -max [expr {0.5 * $core_period + $output_setup_margin}] [get_ports cmp_blk_*]
+set_output_delay {*}$north -min [expr {-$output_hold_margin}] [get_ports cmp_blk_*]
+set_input_delay {*}$north -max [expr {0.5 * $core_period}] [get_ports cmp_ret_*]
+set_input_delay {*}$north -min 0 [get_ports cmp_ret_*]
 
 # lane outputs, east edge
-set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports out_*]
-set_output_delay {*}$core -min 0 [get_ports out_*]
+set_output_delay {*}$east -max [expr {0.45 * $core_period + $output_setup_margin}] [get_ports out_*]
+set_output_delay {*}$east -min [expr {-$output_hold_margin}] [get_ports out_*]
 
 # ring host, south edge
 set ring_inputs [get_ports {ring_req_valid ring_req_write ring_req_addr* ring_req_wdata*}]

@@ -31,6 +31,10 @@ set_case_analysis 1 [get_ports scan_en]
 # the lane clock selects take scan_clk, so the converter clocks reach no register and are held still
 set_case_analysis 0 [get_ports lane_clk*]
 
+# test_mode holds the forwarded clock gates' test enable at 1, through which the timer passes no
+# rising edge, so the compensator and receiver ports count from core_clk's mean in this mode
+set forwarded_from_mean 1
+
 source [file join [file dirname [info script]] common.sdc]
 
 # converter, west edge
