@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to 13 come from the first review and rows A to D from a second review of the revised plan. Rows E to L were found by the runs, and the changes made for rows F and G were each reviewed on their own. Rows M to S were found after the RTL freeze, by simulating cases that the testbench did not apply and by reading the constraints against the documents, and row T by a review of the first fixes for rows M, N and Q, which worked cases through them cycle by cycle in small simulations of the mux and the elastic buffer. Row T came from a review of the fixes for rows M, N and Q. Every fix below is in the specification and the interface manual. Results of the testbench runs named below are in the run records (Testbench and function checks).
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to 13 come from the first review and rows A to D from a second review of the revised plan. Rows E to L were found by the runs, and the changes made for rows F and G were each reviewed on their own. Rows M to S were found after the RTL freeze, by simulating cases that the testbench did not apply and by reading the constraints against the documents, and row T by a review of the first fixes for rows M, N and Q, which worked cases through them cycle by cycle in small simulations of the mux and the elastic buffer. Row U was found in the same way as rows M to S, by simulating rate switches whose lane clocks change rate a few cycles after core_clk. Every fix below is in the specification and the interface manual. Results of the testbench runs named below are in the run records (Testbench and function checks).
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,8 @@ The plan was reviewed before design work by working concrete cases through it an
    * - A
      - core_clk was not exported, so the compensator and the output receiver had no clock for their ports, and a rate switch paused our words while theirs kept running.
      - serious
-     - north_clk and east_clk are forwarded from the tree at its leaf latency. The compensator ports and the lane outputs are timed from core_clk's mean arrival at the registers, which the forwarded clocks follow from the same leaf level (row R).
-     - clockmux run with the compensator and receiver models clocked from north_clk and east_clk (passes), simulation of 30 rate switches (passes on the synthesized top), flat timing (estimate before the top's routing, misses), the forwarded clocks' offset from that mean at their pins (not yet measured, row R)
+     - north_clk and east_clk are forwarded from the tree at its leaf latency, each through a clock gate that stands beside its pin. The compensator ports and the lane outputs are timed against them at the pins (row R).
+     - clockmux run with the compensator and receiver models clocked from north_clk and east_clk (passes), simulation of 30 rate switches (passes on the synthesized top), flat timing (estimate before the top's routing, misses), the ports against the forwarded clocks (row R)
    * - B
      - Words damaged by a slip could leave the delay after out_valid was enabled again.
      - serious
@@ -165,8 +165,8 @@ The plan was reviewed before design work by working concrete cases through it an
    * - R
      - The north and east ports were timed from core_clk's mean arrival at the top's registers, while the compensator and the receiver clock them from north_clk and east_clk, so the budgets signed off were not those promised at the pins.
      - moderate
-     - None yet. Timed against north_clk and east_clk, the ports read the forwarded clocks at 0 ps, because the timing tool gives a clock generated on an output port no latency, whether its source is the mux output or the clock gate's output: after run top-30's tree the east outputs read −713.7 ps at SS and the north inputs about −200 ps of hold at FF, and the shift-mode hold repair stopped at its buffer limit after 10,272 buffers. The ports are timed from core_clk's mean again, as the locked limits' default for port budgets states, At the clock gates' inputs the forwarded clocks arrive 10.1 ps (SS) and 9.0 ps (FF) before that mean on top-30's tree (placement parasitics); the timer propagates no clock past the gates, so the gate and output buffer delays to the pins (an estimated 50 to 70 ps at SS) are not measured. Open.
-     - scratch timing sessions on run top-30's tree database
+     - The cause was the top's synthesis, which folded the gates' enable register (a constant loaded under an enable) into a tie, and the timing tool passes no rising edge through a clock gate whose enable is held at 1, so the forwarded clocks had no latency at their ports. The register now reads itself and is kept, and the forward-gates check fails a netlist whose gate enable is a constant or a tie. Each gate is fenced beside its pin, with north_clk's pin over lane 3's SRAM channel (left free, north_clk's gate stood at the die's centre and its clock reached the port 246 ps after core_clk's mean at SS). In fullrate and gbd12 cmp_* count from north_clk and out_* from east_clk, generated on the ports; the flow's two-corner sessions, in which the tool mixes a generated clock's corners, count them from core_clk at the pin that drives each forwarded port, with margins on the output delays (constraints, compensator and output sections). In shift mode test_mode holds the gates' test enable at 1, so these ports stay on core_clk's mean there. On run top-32's tree, one corner a session, north_clk's last buffer was 26.5 ps (SS) and 8.8 ps (FF) after core_clk's mean, and east_clk's 55.4 and 26.4 ps. No top with the change has been signed off yet.
+     - forward-gates check on the synthesized and the final netlist, scratch timing sessions on run top-32's tree database
    * - S
      - The elastic buffer's Gray pointer path and its entries were each bounded to one core period with no hold check, so a layout that read an entry as it was rewritten would have signed off.
      - moderate
@@ -177,3 +177,8 @@ The plan was reviewed before design work by working concrete cases through it an
      - serious (minor for the checks)
      - The latches go (row Q). core_restart is cleared only with its branch, at the branch's falling edge or by the ring_clk count, which is set at least 50 ns after clk_rst_n falls and cleared at once while clk_rst_n is high. A core reset sets the elastic buffer's restart_settle, so the first edge out of reset loads the pointer. Both checks hold clk_rst_n for 8 ring_clk cycles, and leaving a stopped source needs that length with ring_clk running.
      - clockmux run (a second clk_rst_n 0 to 380 ps after the first edge of a restart, pll_b stopped low and stopped high), phase run (core reset released 95 ps before the last edge ahead of a clk_rst_n), checks/reset_x.sh and checks/rate_switch.sh on the RTL (both pass). The bench's cells have no delay, so the runts and the lost flag rest on the structure, in which the enable and the flag change only at a falling edge of their source.
+   * - U
+     - Only the first cycle of a lock search had to show d = 1. After a rate switch whose lane clocks run on at the old rate for a few cycles after core_clk has restarted, d climbed toward 2 while the faster writer pulled ahead, fell back to 0 when the lane clock stopped and restarted, and the count completed at d = 0. Such a lane read each entry 1 + φ cycles after its write and released its words at 8 + φ cycles, one launch early, until its next slip.
+     - serious
+     - The 16th cycle of the count must show d = 1 as well, and any other distance there loads the pointer again. The cycles between still take any distance in {0, 1, 2}, so that jitter at a coincident phase does not stop the count.
+     - phase run (rate switches under traffic with the lane clocks moving late or early, each lane's released latency checked after every relock)

@@ -64,7 +64,7 @@ Instantiate dmx_top once, in R0, with no parameter override. The outline is 543.
      - M4, M6
    * - north
      - compensator
-     - cmp_blk_*N and cmp_ret_*N spread over lane N's 67.875 um pitch, lane 0 at the west, north_clk
+     - cmp_blk_*N and cmp_ret_*N spread over lane N's 67.875 um pitch, lane 0 at the west, north_clk among lane 3's pins over the SRAM channel
      - M5, M7
    * - east
      - output receiver
@@ -140,7 +140,7 @@ north_clk and east_clk are core_clk tapped from the block's tree at its leaf lat
      - valid by 55% of the period after east_clk at the pin
      - 45% of the period to its registers
 
-The block's shares are signed off from core_clk's mean arrival at the block's registers. north_clk and east_clk leave the tree at the same leaf latency and reach their pins through a clock gate and an output buffer, so they lie close to that mean, but their offset at the pins has not yet been measured on a routed layout. (The timing tool gives a clock generated on an output port no latency, so a budget named against north_clk or east_clk would be counted from the clock mux's output.)
+The block's shares are signed off against north_clk and east_clk at their pins, each a clock generated on its port, in both functional modes. Each leaves the tree at a leaf through a clock gate placed beside its pin. In shift mode the ports are timed from core_clk's mean arrival at the registers instead.
 
 The outputs may change as early as the forwarded clock's edge at the pin, so each neighbour must meet hold with its clock insertion from north_clk or east_clk covered by its input path, as for any source-synchronous input. cmp_ret_* may likewise change as early as north_clk's edge at our pins.
 
@@ -175,7 +175,7 @@ A lane is LOCKED at the edge that ends its 16th consecutive good cycle in SEARCH
    * - core_clk restarts after a pause, counted from the end of the pause
      - 18 to 20
 
-After a lane reset the write pointer first advances at the third lane_clk edge after the release, or the fourth if the lane's reset synchronizer misses the first. The pointer synchronizer's first stage samples the advance at the next core_clk edge, or one edge later for a late sample, and its second stage shows it one edge after that. That edge loads the read pointer one entry behind, so the first cycle of the search sees d = 1 and starts the 16 good cycles. After a pause of lane_clkN the count runs in the same way from the advance at its first rising edge. After a core reset the first edge out of reset loads the read pointer, and the search starts in the next cycle. After a pause of core_clk every lane slips at the first edge, and because the pointer synchronizer still holds two samples from before the pause, the load that starts the count can come as late as the third edge. The upper figures include one missed reset synchronizer edge and one late pointer sample. Where the lane clock's edges fall inside the pointer synchronizer's sampling window of core_clk, a first search cycle can also see d = 0 or 2. The pointer is then loaded again, and each such reload adds one cycle.
+After a lane reset the write pointer first advances at the third lane_clk edge after the release, or the fourth if the lane's reset synchronizer misses the first. The pointer synchronizer's first stage samples the advance at the next core_clk edge, or one edge later for a late sample, and its second stage shows it one edge after that. That edge loads the read pointer one entry behind, so the first cycle of the search sees d = 1 and starts the 16 good cycles, of which the last must show d = 1 again. After a pause of lane_clkN the count runs in the same way from the advance at its first rising edge. After a core reset the first edge out of reset loads the read pointer, and the search starts in the next cycle. After a pause of core_clk every lane slips at the first edge, and because the pointer synchronizer still holds two samples from before the pause, the load that starts the count can come as late as the third edge. The upper figures include one missed reset synchronizer edge and one late pointer sample. Where the lane clock's edges fall inside the pointer synchronizer's sampling window of core_clk, a first search cycle can also see d = 0 or 2. The pointer is then loaded again, and each such reload adds one cycle. A lane clock that changes rate or phase during the count (after a rate switch, the converter's clocks may follow core_clk late) can leave d at 0 or 2 in the 16th cycle, and the search then starts again from a new load.
 
 Programming
 -----------

@@ -402,10 +402,10 @@ The read pointer rptr, also 3 bits, is loaded once when the buffer starts to sea
      - Leaves when
      - Goes to
    * - SEARCH
-     - 16 consecutive cycles with every word good, d = 1 in the first and d in {0, 1, 2} in the others
+     - 16 consecutive cycles with every word good, d = 1 in the first and the 16th and d in {0, 1, 2} in the others
      - LOCKED
    * - SEARCH
-     - d other than 1 in the first cycle, d outside {0, 1, 2} later, or a word not good
+     - d other than 1 in the first or the 16th cycle, d outside {0, 1, 2} in the others, or a word not good
      - SEARCH, rptr reloaded
    * - LOCKED
      - d outside {0, 1, 2}, or a word not good (a slip)

@@ -73,7 +73,7 @@ The buffer is mesochronous. The write pointer advances on every lane_clk rising 
 
 A free-running read pointer is used because the synchronized pointer does not advance by exactly one per cycle near a coincident edge. When a core_clk edge falls close to a lane_clk edge, the first synchronizer stage catches the new pointer on one edge or the next, so single readings of d step to 0 or 2 and back. A rule that demanded eight consecutive advances of one could then never lock a lane whose phase sits near that point, since jitter keeps the lane there. The lock window of {0, 1, 2} accepts a synchronizer sample that is one cycle early or late, and the read schedule does not move with it. A real phase drift walks d out of the window and ends in a slip, and the buffer then clears and searches again.
 
-Each entry also stores the lap bit, bit 2 of the write pointer that wrote it, and a word is good only when that bit equals bit 2 of the read pointer. A reader that stops is told by core_restart. The buffer then slips at that edge (the slip is counted if the lane was locked, and raw_valid is low), and it also loads the pointer at the next edge, because until then the synchronizer still shows the pointer from before the pause. The pause is therefore seen whatever its length, including multiples of eight lane cycles, for which pointers and lap bits agree again. A writer that stops (a lane reset, a stopped lane_clk) leaves entries from the previous lap, which fail this test at the first read after the stop. The test is made at read time on the word itself, so no stale word leaves the buffer with raw_valid high, whatever the synchronized pointer shows in the meantime. Lock needs 16 consecutive cycles of good words with d in the window, and the first of them must show d = 1. Any other distance in that first cycle loads the pointer again, so a search that starts from a stale pointer (a load taken before the synchronizer caught up) cannot lock one entry away from the read point. The first edge out of a core reset is handled like the edge after a restart (pointer loaded, no search, raw_valid low), because a pause of core_clk that comes while the reset is held leaves the synchronizer's stale pointer for that edge and its core_restart is lost in the reset.
+Each entry also stores the lap bit, bit 2 of the write pointer that wrote it, and a word is good only when that bit equals bit 2 of the read pointer. A reader that stops is told by core_restart. The buffer then slips at that edge (the slip is counted if the lane was locked, and raw_valid is low), and it also loads the pointer at the next edge, because until then the synchronizer still shows the pointer from before the pause. The pause is therefore seen whatever its length, including multiples of eight lane cycles, for which pointers and lap bits agree again. A writer that stops (a lane reset, a stopped lane_clk) leaves entries from the previous lap, which fail this test at the first read after the stop. The test is made at read time on the word itself, so no stale word leaves the buffer with raw_valid high, whatever the synchronized pointer shows in the meantime. Lock needs 16 consecutive cycles of good words with d in the window, and the first and the last of them must show d = 1. Any other distance in either loads the pointer again, so neither a search that starts from a stale pointer (a load taken before the synchronizer caught up) nor a writer whose rate or phase changes during the count (lane clocks that follow a rate switch late) can lock one entry away from the read point. The first edge out of a core reset is handled like the edge after a restart (pointer loaded, no search, raw_valid low), because a pause of core_clk that comes while the reset is held leaves the synchronizer's stale pointer for that edge and its core_restart is lost in the reset.
 
 With φ the time from the C1 write to the first core_clk edge that samples the new pointer (0 < φ ≤ 1 cycle), R0 loads the word 2 + φ cycles after the write, and the writer reaches the same entry again 4 cycles after the write. Two or three of the four entries are occupied at any time.
 
@@ -327,7 +327,7 @@ Each lane's input and output share one band on the west and east edges, so that 
      - 997
      - 26% of tracks
    * - top, north
-     - 516 per lane and north_clk
+     - 516 per lane, and north_clk with lane 3
      - 67.875 um per lane
      - M5, M7
      - 1,414 + 1,060 per lane
@@ -383,7 +383,7 @@ pll_a and pll_b also clock the mux's synchronizers, so they are live in every mo
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
-north_clk and east_clk are copies of core_clk tapped from the tree at its leaf latency and driven to the north and east edges. The compensator and the output receiver take their port clocks from them, so their edges stay aligned with the registers that launch to them and a rate switch or a clock mux reset pauses their words together with ours. Their port budgets are signed off from core_clk's mean arrival at the registers, which the forwarded clocks follow from the same leaf level (integration notes, Compensator and output receiver).
+north_clk and east_clk are copies of core_clk tapped from the tree at its leaf latency and driven to the north and east edges. The compensator and the output receiver take their port clocks from them, so their edges stay aligned with the registers that launch to them and a rate switch or a clock mux reset pauses their words together with ours. Each leaves the tree at a leaf through a clock gate placed beside its pin, north_clk's over the SRAM channel in lane 3's span and east_clk's at the east edge below the SRAM field. Their port budgets count from these pins, where the SDC generates each clock, in both functional modes (integration notes, Compensator and output receiver). In shift mode test_mode holds the gates' test enable at 1, through which the timing tool passes no rising edge, so there the ports count from core_clk's mean arrival at the registers.
 
 Lane clocks
 ~~~~~~~~~~~
