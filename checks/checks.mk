@@ -43,6 +43,14 @@ check-feed-pattern:
 check-feed-pattern-selftest:
 	tests/cases/checks/feed_pattern_bad.sh $(FEED_DB) $(FEED_SOURCES)
 
+# A forwarded clock gate must take its enable from a register, because the timer passes no clock edge
+# through a gate whose enable is tied high.
+FORWARD_NETLIST ?= build/$(TOP)/synth.v
+.PHONY: check-forward-gates
+
+check-forward-gates:
+	python3 checks/forward_gates.py --top $(TOP) $(FORWARD_NETLIST) $(LIB_FILES_SS) $(SRAM_LIBS)
+
 checks-selftest: check-floorplan-selftest check-reset-x-selftest check-slvt-selftest check-scan-shift-selftest \
   check-rate-switch-selftest check-flat-timing-selftest check-clock-tree-selftest check-feed-pattern-selftest
 
