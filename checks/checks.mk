@@ -46,13 +46,17 @@ check-feed-pattern-selftest:
 # A forwarded clock gate must take its enable from a register, because the timer passes no clock edge
 # through a gate whose enable is tied high.
 FORWARD_NETLIST ?= build/$(TOP)/synth.v
-.PHONY: check-forward-gates
+.PHONY: check-forward-gates check-forward-gates-selftest
 
 check-forward-gates:
 	python3 checks/forward_gates.py --top $(TOP) $(FORWARD_NETLIST) $(LIB_FILES_SS) $(SRAM_LIBS)
 
+check-forward-gates-selftest:
+	tests/cases/checks/forward_gates_tied.sh $(FORWARD_NETLIST)
+
 checks-selftest: check-floorplan-selftest check-reset-x-selftest check-slvt-selftest check-scan-shift-selftest \
-  check-rate-switch-selftest check-flat-timing-selftest check-clock-tree-selftest check-feed-pattern-selftest
+  check-rate-switch-selftest check-flat-timing-selftest check-clock-tree-selftest check-feed-pattern-selftest \
+  check-forward-gates-selftest
 
 # flat timing and clock trees across the hierarchy, from one sta session per mode and corner
 FLAT_DIR ?= build/checks/flat
