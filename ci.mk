@@ -2,9 +2,9 @@
 # partition through placement
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-partition ci-top-synth ci-early-partition ci-early-top ci-floorplan
+.PHONY: ci ci-function ci-partition ci-top-synth ci-early-partition ci-early-top ci-floorplan ci-forward-gates
 
-ci: ci-function ci-early-partition ci-early-top ci-floorplan
+ci: ci-function ci-early-partition ci-early-top ci-floorplan ci-forward-gates
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(TOP)_function -j 8
@@ -25,3 +25,6 @@ ci-early-top: ci-partition ci-top-synth
 
 ci-floorplan: ci-partition
 	$(MAKE) check-floorplan LEVEL=$(PARTITION)
+
+ci-forward-gates: ci-top-synth
+	$(MAKE) check-forward-gates FORWARD_NETLIST=build/$(TOP)/synth.v

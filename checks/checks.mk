@@ -159,3 +159,4 @@ own-checks:
 	$(MAKE) check-flat-timing
 	$(MAKE) check-clock-tree
 	$(MAKE) check-feed-pattern
+	$(MAKE) check-forward-gates FORWARD_NETLIST=build/$(TOP)/final.v
