@@ -167,6 +167,8 @@ The plan was reviewed before design work by working concrete cases through it an
      - moderate
      - None yet. Timed against north_clk and east_clk, the ports read the forwarded clocks at 0 ps, because the timing tool gives a clock generated on an output port no latency, whether its source is the mux output or the clock gate's output: after run top-30's tree the east outputs read −713.7 ps at SS and the north inputs about −200 ps of hold at FF, and the shift-mode hold repair stopped at its buffer limit after 10,272 buffers. The ports are timed from core_clk's mean again, as the locked limits' default for port budgets states, At the clock gates' inputs the forwarded clocks arrive 10.1 ps (SS) and 9.0 ps (FF) before that mean on top-30's tree (placement parasitics); the timer propagates no clock past the gates, so the gate and output buffer delays to the pins (an estimated 50 to 70 ps at SS) are not measured. Open.
      - scratch timing sessions on run top-30's tree database
+
+       The forward-gates check (make check-forward-gates) fails a top netlist unless each forwarded clock gate takes ENA from a register, drives its port from GCLK and takes SE from test_mode. It runs on the synthesized top in CI and on the final top in own-checks. It fails on the top synthesized before the enable register was kept (both ENA pins on a TIEHI) and passes on the top synthesized from the current RTL. It checks the structure only, so the forwarded clocks' latency at their pins is still not measured.
    * - S
      - The elastic buffer's Gray pointer path and its entries were each bounded to one core period with no hold check, so a layout that read an entry as it was rewritten would have signed off.
      - moderate
