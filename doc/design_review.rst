@@ -166,7 +166,7 @@ The plan was reviewed before design work by working concrete cases through it an
      - The north and east ports were timed from core_clk's mean arrival at the top's registers, while the compensator and the receiver clock them from north_clk and east_clk, so the budgets signed off were not those promised at the pins.
      - moderate
      - The cause was the top's synthesis, which folded the gates' enable register (a constant loaded under an enable) into a tie, and the timing tool passes no rising edge through a clock gate whose enable is held at 1, so the forwarded clocks had no latency at their ports. The register now reads itself and is kept, and the forward-gates check fails a netlist whose gate enable is a constant or a tie. Each gate is fenced beside its pin, with north_clk's pin over lane 3's SRAM channel (left free, north_clk's gate stood at the die's centre and its clock reached the port 246 ps after core_clk's mean at SS). In fullrate and gbd12 cmp_* count from north_clk and out_* from east_clk, generated on the ports; the flow's two-corner sessions, in which the tool mixes a generated clock's corners, count them from core_clk at the pin that drives each forwarded port, with margins on the output delays (constraints, compensator and output sections). In shift mode test_mode holds the gates' test enable at 1, so these ports stay on core_clk's mean there. On run top-32's tree, one corner a session, north_clk's last buffer was 26.5 ps (SS) and 8.8 ps (FF) after core_clk's mean, and east_clk's 55.4 and 26.4 ps. No top with the change has been signed off yet.
-     - forward-gates check on the synthesized and the final netlist, scratch timing sessions on run top-32's tree database
+     - forward-gates check (in CI on the synthesized top and in the own checks on the final one; fails on the top synthesized before the change, with both enables on a TIEHI), scratch timing sessions on run top-32's tree database
    * - S
      - The elastic buffer's Gray pointer path and its entries were each bounded to one core period with no hold check, so a layout that read an entry as it was rewritten would have signed off.
      - moderate
