@@ -445,7 +445,16 @@ module dmx_tb;
     end
   end
 
+  // the mux's branch enables are undefined until clk_rst_n has cleared them, so pulses are judged
+  // only from its first release on
+  bit clock_reset_acted;
+
+  always @(posedge clk_rst_n)
+    clock_reset_acted = 1'b1;
+
   function automatic void check_pulse(real width, string level);
+    if (!clock_reset_acted)
+      return;
     if (width < period_a / 2.0 - 0.001)
       fail($sformatf("core_clk %s pulse of %0.4f ns, shorter than half a pll_a period", level, width));
     if (width < shortest_pulse)
@@ -2651,6 +2660,7 @@ module dmx_tb;
     history_depth = 1;
     error_count = 0;
     shortest_pulse = 1.0e9;
+    clock_reset_acted = 1'b0;
     pll_b_running = 1'b1;
     pll_b_idle = 1'b0;
     scan_running = 1'b1;
