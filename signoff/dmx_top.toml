@@ -1,5 +1,8 @@
 include = ["signoff/dmx_top.limits.toml", "signoff/dmx_top.feed.toml"]
 design = "design.json"
+# the constraint audit times every one of the top's 8,381 ports twice, which took over the default
+# 60 minutes on run top-31 (it had reached 3,875 ports of the second pass)
+patience = 3
 
 [files]
 synth = "build/dmx_top/synth.v"
