@@ -85,6 +85,49 @@ if {[llength $missing] > 0} {
 }
 set tap_gap [worst_tap_distance]
 
+# The drop analysis draws each partition's current at the middle of its M5 supply pins, so the M6
+# pair nearest that point must be centred on it: with the pair 2.2 um off after the partition grew
+# 4.3 um, run top-31's sign-off read 2.86% of drop at every partition, against 1.71% on top-29.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PDN_PARTITION)} {
+    set partition $inst
+    break
+  }
+}
+set pin_low 1e9
+set pin_high -1e9
+foreach mterm [[$partition getMaster] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_low [expr {min($pin_low, [$box yMin])}]
+      set pin_high [expr {max($pin_high, [$box yMax])}]
+    }
+  }
+}
+set pin_middle [micron [expr {[lindex [$partition getLocation] 1] + ($pin_low + $pin_high) / 2}]]
+foreach net {VDD VSS} {
+  set nearest 1e9
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      set centre [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {abs($centre - $pin_middle) < abs($nearest - $pin_middle)} {
+        set nearest $centre
+      }
+    }
+  }
+  dict set pair_strap $net $nearest
+}
+set pair_offset [expr {([dict get $pair_strap VDD] + [dict get $pair_strap VSS]) / 2 - $pin_middle}]
+if {abs($pair_offset) > 0.05} {
+  lappend failures [format "M6 pair centred %.3f um from the partitions' supply pin middle at %.3f um" $pair_offset $pin_middle]
+}
+
 set report [open $::env(LEVEL_DIR)/reports/pdn.rpt w]
 set taps 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -96,6 +139,8 @@ report_line $report "taps and end caps: $taps"
 report_line $report [format "largest distance to a tap along a row: %.2f um" $tap_gap]
 report_line $report "straps: M5 $::env(PDN_STRAP_WIDTH) um at $::env(PDN_TOP_STRAP_PITCH) um (over the SRAMs $::env(PDN_STRAP_PITCH) um, between them one more every $::env(PDN_FIELD_STRAP_PITCH) um), M6 $::env(PDN_M6_WIDTH) um at $::env(PDN_M6_PITCH) um, M7 $::env(PDN_M7_WIDTH) um at $::env(PDN_M7_PITCH) um"
 report_line $report "unconnected supply pins: [llength $missing]"
+report_line $report [format "M6 pair at %.3f and %.3f um around the partitions' supply pin middle at %.3f um" \
+  [dict get $pair_strap VDD] [dict get $pair_strap VSS] $pin_middle]
 foreach failure $failures {
   report_line $report "FAIL $failure"
 }

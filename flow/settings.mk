@@ -136,11 +136,13 @@ export PDN_FIELD_STRAP_PITCH := 5.4
 # M7 pairs centred in the core. At 3.0 the last pair stood 9.5 um from the east edge of the core,
 # and the band's output buffers there read the band's largest drop.
 PDN_M7_OFFSET := 6.36
-# One M6 pair centred on the middle of the partitions' M5 pins (65.88 um), where the drop analysis
-# draws each partition's current. At an offset of 2.0 the nearest straps crossed the pins 2.4 um
-# (VDD) and 2.0 um (VSS) above that point: a drop estimate on top-12's tree with each partition at
-# 20.63 mW read 3.90% and 3.78% at a 40 um feed pitch, 2.91% and 2.90% with the pair centred.
-PDN_M6_OFFSET := 10.608
+# One M6 pair centred on the middle of the partitions' M5 pins (68.04 um, with the pins from 1.071 to
+# 113.409 um of the partition and the row at 10.8 um), where the drop analysis draws each
+# partition's current. At an offset of 2.0 the nearest straps crossed the pins 2.4 um (VDD) and
+# 2.0 um (VSS) above that point: a drop estimate on top-12's tree with each partition at 20.63 mW
+# read 3.90% and 3.78% at a 40 um feed pitch, 2.91% and 2.90% with the pair centred. The power grid
+# stage fails when the pair is off the middle.
+PDN_M6_OFFSET := 12.768
 # The layer under the top's lowest layer over the partitions. The routing view keeps its obstruction
 # only in the pin bands, and the floorplan blocks the rest (flow/floorplan_top.tcl).
 export FLOOR_PARTITION_OPEN_LAYER := M5
