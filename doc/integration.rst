@@ -49,7 +49,7 @@ The SRAMs have a typical timing view only, so their timing at SS and FF is deriv
 Instancing
 ----------
 
-Instantiate dmx_top once, in R0, with no parameter override. The outline is 543.0 by 362.0 um and is fixed at RTL freeze. The block routes up to M7 and its supplies end on M7 straps, so the chip routes over it on M8 and above only.
+Instantiate dmx_top once, in R0, with no parameter override. The outline is 544.752 by 363.150 um and is fixed at RTL freeze. The block routes up to M7 and its supplies end on M7 straps, so the chip routes over it on M8 and above only.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ Instantiate dmx_top once, in R0, with no parameter override. The outline is 543.
      - M4, M6
    * - north
      - compensator
-     - cmp_blk_*N and cmp_ret_*N spread over lane N's 67.875 um pitch, lane 0 at the west, north_clk among lane 3's pins over the SRAM channel
+     - cmp_blk_*N and cmp_ret_*N spread over lane N's 67.824 um pitch, lane 0 at the west, north_clk among lane 3's pins over the SRAM channel
      - M5, M7
    * - east
      - output receiver

@@ -253,23 +253,26 @@ The channel starts at c = 18 um. It takes the escape of four macros (two fakeram
      - Derivation
      - Value
    * - lane pitch P
-     - (3 × 33.25 + 2c) / 2
-     - 67.875 um
-   * - width W
+     - (3 × 33.25 + 2c) / 2 = 67.875 um with c = 18 um, taken down to a multiple of the 0.432 um placement grid
+     - 67.824 um (c = 17.949 um)
+   * - core width W
      - 8P
-     - 543.0 um
-   * - height H
-     - 2W / 3
-     - 362.0 um
-   * - die area
-     - W × H
-     - 0.197 mm²
+     - 542.592 um
+   * - core margin m
+     - four rows
+     - 1.08 um
+   * - core height H
+     - 2(W + 2m) / 3 − 2m, on the 0.27 um row grid
+     - 360.990 um
+   * - die
+     - W + 2m by H + 2m
+     - 544.752 by 363.150 um (0.198 mm²)
    * - SRAM field
-     - W by the X column height
-     - 543.0 by 177.6 um
+     - W by the X column height and two stacking gaps of 1.104 um
+     - 542.592 by 179.808 um
    * - partition width
      - P − 10 um
-     - 57.875 um
+     - about 57.8 um
    * - partition area (the plan's estimate)
      - 24,000 cells at 62%
      - about 7,000 um²
@@ -277,10 +280,10 @@ The channel starts at c = 18 um. It takes the escape of four macros (two fakeram
      - 7,000 / 57.875
      - about 121 um
    * - band over the partitions
-     - H − 10 − 121 − 177.6
-     - about 53 um
+     - H − 10 − 121 − 179.8
+     - about 50 um
 
-The width is set by the SRAM field and its channels, and the height by the 3:2 ratio, since the strip, the partition row and the field need only about 309 um of the 362. This is the smallest 3:2 rectangle that holds them. The partition area is the plan's estimate and is replaced by the first synthesis. A partition can grow to 174.4 um tall (10,090 um², 44% above the estimate) before the outline must grow, at the cost of the band. The outline is fixed at RTL freeze.
+The width is set by the SRAM field and its channels, and the height by the 3:2 ratio, since the strip, the partition row and the field need only about 309 um of the 362. This is the smallest 3:2 rectangle that holds them. The partition area is the plan's estimate. The laid-out partition is 57.834 by 114.480 um (6,621 um²), which leaves a band of 56.98 um, and it can grow to 171.5 um tall (9,916 um²) before the outline must grow, at the cost of the band. The outline is fixed at RTL freeze.
 
 Pins
 ~~~~
@@ -328,7 +331,7 @@ Each lane's input and output share one band on the west and east edges, so that 
      - 26% of tracks
    * - top, north
      - 516 per lane, and north_clk with lane 3
-     - 67.875 um per lane
+     - 67.824 um per lane
      - M5, M7
      - 1,414 + 1,060 per lane
      - 42%
