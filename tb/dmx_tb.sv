@@ -2408,6 +2408,120 @@ module dmx_tb;
       check_lane_status(lane, 1'b1, 1'b0, 1'b1);
   endtask
 
+  function automatic longint next_fall_fs(int lane, longint after);
+    longint period;
+    longint index;
+    period = 2 * lane_half_fs[lane];
+    index = (after - lane_phase_fs[lane]) / period;
+    while (period * (index + 1) + lane_phase_fs[lane] <= after)
+      index++;
+    return period * (index + 1) + lane_phase_fs[lane];
+  endfunction
+
+  // called just after a falling edge, while lane_source waits for the next old rise, which
+  // lane_hold then skips along with the new rises before the chosen one
+  function automatic void regrid_lane_clock(int lane, real period, longint fall);
+    longint pending_rise;
+    longint new_period;
+    longint first_rise;
+    pending_rise = fall + lane_half_fs[lane];
+    new_period = 2 * half_period_fs(period);
+    first_rise = fall + 2 * new_period + longint'(random32() % 32'(new_period));
+    lane_half_fs[lane] = new_period / 2;
+    lane_phase_fs[lane] = (first_rise - lane_half_fs[lane]) % new_period;
+    lane_phase_eighths[lane] = int'(8 * lane_phase_fs[lane] / new_period);
+    lane_hold[lane] = 1 + int'((first_rise - pending_rise - 1) / new_period);
+    lane_regrid[lane] = 1'b1;
+  endfunction
+
+  // each lane clock stops low after its first falling edge past a random 0 to 5 ns beyond
+  // after_ns, and rises again at the new period 2 to 3 of those periods later, at a random phase
+  task automatic move_lane_clocks(real period, real after_ns);
+    longint fall [LANES];
+    bit moved [LANES];
+    int next;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fall[lane] = next_fall_fs(lane, now_fs() + longint'(after_ns * 1.0e6) + 1000 * longint'(random_range(0, 5000)));
+      moved[lane] = 1'b0;
+    end
+    for (int count = 0; count < LANES; count++) begin
+      next = -1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (!moved[lane] && (next < 0 || fall[lane] < fall[next]))
+          next = lane;
+      wait_until_fs(fall[next] + 1000);
+      regrid_lane_clock(next, period, fall[next]);
+      moved[next] = 1'b1;
+    end
+  endtask
+
+  task automatic wait_core_restart(real old_period);
+    realtime last;
+    realtime now;
+    last = $realtime;
+    forever begin
+      @(posedge north_clk);
+      now = $realtime;
+      if (now - last > 1.5 * old_period) begin
+        $display("rate switch: core_clk paused for %0.3f ns", now - last);
+        return;
+      end
+      last = now;
+    end
+  endtask
+
+  // the read point on any path: the raw slot lies 3 + phi cycles after the launch, which a
+  // released word shows as 9 + phi
+  task automatic check_raw_point(string event_name);
+    real low;
+    real high;
+    for (int lane = 0; lane < LANES; lane++) begin
+      low = 9.0 - real'(lane_path_latency(lane, PATH_RELEASE));
+      high = low + 1.0;
+      if (!raw_latency_known[lane])
+        fail($sformatf("lane %0d: no word to show its read point after %s", lane, event_name));
+      else if (raw_latency[lane] < low - 0.01 || raw_latency[lane] > high + 0.01)
+        fail($sformatf("lane %0d locked off the read point after %s: raw slot %0.3f cycles after the launch at phase %0d/8, expected %0.0f to %0.0f",
+                       lane, event_name, raw_latency[lane], lane_phase_eighths[lane], low, high));
+    end
+  endtask
+
+  // RATE changes under traffic while the converter moves every lane clock on its own, either after
+  // core_clk has restarted (6 pll_b cycles plus up to 5 ns) or, when early is set, up to 5 ns after
+  // the write is posted, which the ring delivers about 190 ns before core_clk stops. Every lane
+  // slips once.
+  task automatic switch_rate_lanes_apart(bit rate, bit early);
+    real old_period;
+    real target;
+    set_steady('1, 1'b0);
+    for (int lane = 0; lane < LANES; lane++)
+      raw_latency_known[lane] = 1'b0;
+    old_period = core_period_nominal;
+    target = rate ? PLL_B_PERIOD_NS : period_a;
+    fork
+      ring_write(TOP_NODE, REG_RATE, 16'(rate));
+      begin
+        if (early)
+          move_lane_clocks(target, 0.0);
+        wait_core_restart(old_period);
+        core_period_nominal = target;
+        if (!early)
+          move_lane_clocks(target, 6.0 * PLL_B_PERIOD_NS);
+      end
+    join
+    for (int lane = 0; lane < LANES; lane++)
+      slips_expected[lane]++;
+    #500;
+    if (core_period < target - 0.01 || core_period > target + 0.01)
+      fail($sformatf("core_clk did not move to %0.4f ns", target));
+    set_steady('1, 1'b1);
+    #200;
+    if (early)
+      check_raw_point($sformatf("a rate switch to %0d with the lane clocks moving before core_clk", rate));
+    else
+      check_raw_point($sformatf("a rate switch to %0d with the lane clocks moving after core_clk", rate));
+  endtask
+
   task automatic run_clockmux();
     path_t paths[LANES];
     real clock_reset_ns;
@@ -2440,6 +2554,13 @@ module dmx_tb;
       for (int lane = 0; lane < LANES; lane++)
         check_lane_status(lane, 1'b1, 1'b0, 1'b1);
     end
+
+    // rate switches with the lane clocks moving apart from core_clk, in both directions
+    for (int step = 0; step < 6; step++)
+      switch_rate_lanes_apart(step % 2 == 0, step % 3 == 2);
+    check_clock_status(16'h0001);
+    for (int lane = 0; lane < LANES; lane++)
+      check_lane_status(lane, 1'b1, 1'b0, 1'b1);
 
     // clk_rst_n from 60 ps before to 380 ps after a pll_a rising edge
     foreach (clock_reset_offsets[index]) begin
