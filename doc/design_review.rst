@@ -181,4 +181,4 @@ The plan was reviewed before design work by working concrete cases through it an
      - Only the first cycle of a lock search had to show d = 1. After a rate switch whose lane clocks run on at the old rate for a few cycles after core_clk has restarted, d climbed toward 2 while the faster writer pulled ahead, fell back to 0 when the lane clock stopped and restarted, and the count completed at d = 0. Such a lane read each entry 1 + φ cycles after its write and released its words at 8 + φ cycles, one launch early, until its next slip.
      - serious
      - The 16th cycle of the count must show d = 1 as well, and any other distance there loads the pointer again. The cycles between still take any distance in {0, 1, 2}, so that jitter at a coincident phase does not stop the count.
-     - phase run (rate switches under traffic with the lane clocks moving late or early, each lane's released latency checked after every relock)
+     - clockmux run (six rate switches under traffic, four with the lane clocks moving 6 pll_b cycles plus up to 5 ns after core_clk restarts and two with them moving before it, the read point of every lane checked after each relock; 3 lanes off the read point on the buffer before the fix)

@@ -738,8 +738,8 @@ The specification and a reference model come before the RTL. The top-level testb
      - one lane held in reset under traffic, a stopped lane_clk, a phase drift
      - outputs of that lane invalid, no stale word valid, other lanes untouched, relock
    * - clock_mux
-     - rate switches under traffic, clk_rst_n with scan_clk stopped, clk_rst_n from 60 ps before to 380 ps after a pll_a rising edge, a second clk_rst_n 0 to 380 ps after the first core_clk edge of a restart, clk_rst_n of 8 ring_clk cycles leaving pll_b stopped low and stopped high
-     - core_clk pulses (including those at every clk_rst_n fall) no shorter than half a pll_a period, one slip of every lane at each rate switch, every lane relocked
+     - rate switches under traffic, with the lane clocks moving with core_clk, up to 5 ns before the RATE write arrives, or 6 pll_b cycles plus up to 5 ns after core_clk restarts, clk_rst_n with scan_clk stopped, clk_rst_n from 60 ps before to 380 ps after a pll_a rising edge, a second clk_rst_n 0 to 380 ps after the first core_clk edge of a restart, clk_rst_n of 8 ring_clk cycles leaving pll_b stopped low and stopped high
+     - core_clk pulses (including those at every clk_rst_n fall) no shorter than half a pll_a period, one slip of every lane at each rate switch, every lane relocked on its read point (R0 3 to 4 cycles after the launch)
    * - ring
      - every register, refused values, unknown nodes and registers, host handshake
      - read-back, error responses, a refused write changes nothing
