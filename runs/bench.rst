@@ -330,3 +330,24 @@ Not run
 -------
 
 In bench-6 the bench check failed and the coverage and mutant checks stopped with an error (with no mutant on, run test=refresh does not pass), until bench-7's RTL change settled review row L. Neither bench-6, bench-7 nor bench-8 ran gatesim, which the whole sign-off of each level runs on its netlists. The top's gatesim has not been run, because the top's synthesized netlist was not in its build folder. The power and IR checks were not run with the new workload. The signoff/pending rows for dmx_lane gatesim and dmx_top mutants no longer match a failure (bench-5 and bench-3 fail only on them), and the row for dmx_lane power should match nothing once the power check has been run on the new workload.
+
+Bench-9: lock after late lane clocks, and pulses before clk_rst_n has acted
+---------------------------------------------------------------------------
+
+Review row U: after a rate switch whose lane clocks follow core_clk late, a lane could lock at d = 0, because only the first cycle of its lock search had to show d = 1. The clockmux run now adds six rate switches under traffic after its four plain ones, with lanes 0 to 2 on BLOCK, 3 to 5 on BYPASS and 6 and 7 on RELEASE. In four of them every lane clock runs on at the old rate for 6 pll_b cycles plus a random 0 to 5 ns after core_clk restarts, stops low and restarts at the new rate at a random phase 2 to 3 new periods later. In two it moves within 5 ns of the RATE write, before core_clk pauses. After each relock every lane's read point is checked on any path (R0 3 to 4 cycles after the launch, a released latency of 9 to 10), and after the six each lane's slip count and lock bit are read back. On the elastic buffer before the fix (commit c2531de's parent) the run fails::
+
+    BENCH FAIL at 26270.000 ns: lane 0 locked off the read point after a rate switch to 1 with the lane clocks moving after core_clk: raw slot 2.727 cycles after the launch at phase 2/8, expected 3 to 4
+    BENCH FAIL at 26270.000 ns: lane 2 locked off the read point ... raw slot 2.574 cycles ... phase 3/8, expected 3 to 4
+    BENCH FAIL at 26270.000 ns: lane 5 locked off the read point ... raw slot 2.571 cycles ... phase 3/8, expected 3 to 4
+
+With max_errors raised, seed 1 showed 12 of 48 relocks off the read point, all on the two late switches to pll_b, and seeds 2 to 7 showed 9 to 13 each (seed 7 one on a late switch back to pll_a). On the fixed buffer seeds 1 to 7 pass. The run grows from 55,811 to 63,967 core cycles, about half a second of wall time.
+
+The top's gate-level runs in run top-31's sign-off failed the synthesized netlist's workload run from seed 3 on a 0 ps core_clk pulse at 5 ns, inside the power-up clk_rst_n, where the random start leaves the mux's branch enables undefined. The bench judges core_clk pulses from the first release of clk_rst_n on (every later fall stays judged), and seed 3 then passes on top-31's synthesized netlist in a scratch rebuild of sign-off's gate-level bench (shortest pulse 416.6 ps).
+
+The function checks in the CI run on commit 8b965e8 (clean clone, empty HOME, the top's clock tree beside it, 10 min 54 s in all) passed::
+
+    PASS  bench        24 of 24 items passed, 99 s
+    PASS  coverage     3 of 3 items passed, 130 s     lines 97.981 %, branches 98.127 %
+    PASS  mutants      2 of 2 items passed, 632 s     28 of 30, 16 of 20 in control logic
+
+The survivors are 25 (the test clock gate's select), 27 (core_reset_n inverted in forward_enable's next value, which only starts the forwarded clocks during the first core reset, where the interface leaves them undefined) and 93, 99, 106 and 109 (the status crossing's handshake), for the reasons given above. Gatesim runs only in the whole sign-off of each level and has not been run on these changes.

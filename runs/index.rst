@@ -178,6 +178,16 @@ Every run below was made on this machine from the commit that its record names, 
      - 0
      - 0
      - 3,678
+   * - lane-13
+     - dmx_lane, the lock search's last cycle at d = 1 (review row U, commit 6be4c6b)
+     - sign-off, SIGNOFF PASS (26 passed)
+     - +1.7 (FF)
+     - 0
+     - −
+     - +7.3
+     - 0
+     - 0
+     - 3,669
    * - top-2
      - dmx_top, partition model from its clock tree stage
      - clock tree (three runs, none converged)
@@ -491,7 +501,7 @@ Every run below was made on this machine from the commit that its record names, 
      - −
      - 11,015 (placed)
    * - top-32
-     - dmx_top, branch fix-forward (commit 6184542): forwarded clock enable kept, gates fenced at their pins, north and east ports against north_clk and east_clk; lane-12's views
+     - dmx_top, branch fix-forward (not landed; its changes are on main from commit 37dce1d): forwarded clock enable kept, gates fenced at their pins, north and east ports against north_clk and east_clk; lane-12's views
      - global route, no overflow; −76.4 at SS and −20.0 at FF before its repair rounds, −107.1 (TNS −2,103) and −69.7 after three; not routed
      - −265.0 after the tree (lane 7's converter inputs −296.2 at FF, review row E)
      - −88,380

@@ -388,3 +388,42 @@ The elastic buffer's new bounds, read on the routed database and its extraction 
      - 3,503 um²
      - 3,663 um²
      - 3,678 um²
+
+Lock search's last cycle (lane-13)
+----------------------------------
+
+Run lane-13 is the partition with review row U's fix (commit 6be4c6b): the 16th cycle of a lock search, like the first, takes only d = 1. It ran from synthesis at 07:27 to its views at 08:12 (eight routing threads), and the whole sign-off (eight jobs, 25 minutes with the top's placement beside it, --record) passed::
+
+    final.rpt        fullrate SS setup wns 13.8 tns 0.0 hold wns 23.5 ps
+                     fullrate FF setup wns 1.7 tns 0.0 hold wns 7.3 ps
+    setup/fullrate/SS | 0.021627 ns (at least 0), ret_sob to out_data[1]$_DFF_P_/D
+    hold/fullrate/SS | 0.023451 ns (at least 0), out_data[240]$_DFF_P_/QN to out_data[244]$_DFF_P_/SI
+    drop/VDD | 0.227 % (at most 0.5), drop/VSS | 0.23186 %
+    SIGNOFF PASS dmx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its hand-off LEF is byte-identical to lane-12's, so the top's floorplan and pin plan stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-12
+     - lane-13
+   * - cells after synthesis
+     - 22,786
+     - 22,853
+   * - setup, worst (fullrate, FF)
+     - +4.9 ps
+     - +1.7 ps
+   * - hold, worst
+     - +7.0 ps
+     - +7.3 ps
+   * - power (TT, workload)
+     - 21.97 mW
+     - 21.78 mW
+   * - IR drop, VDD and VSS
+     - 0.204%, 0.201%
+     - 0.227%, 0.232%
+   * - cell area after routing
+     - 3,678 um²
+     - 3,669 um²
