@@ -135,6 +135,13 @@ export ROUTE_OVERFLOW_LIMIT := $(ROUTE_OVERFLOW_LIMIT_$(LEVEL))
 ROUTE_THREADS_dmx_lane := 8
 ROUTE_THREADS_dmx_top := 8
 export ROUTE_THREADS := $(ROUTE_THREADS_$(LEVEL))
+# The top's detailed route runs with the machine to itself, on twelve threads, as the routed repair
+# stage's full route does: on eight it took 2 h 39 min and 25.8 GB (run top-31). Only the top's
+# route stamp names it, so the partition's stamps stay as they were.
+DETAIL_ROUTE_THREADS_dmx_lane := $(ROUTE_THREADS_dmx_lane)
+DETAIL_ROUTE_THREADS_dmx_top := 12
+DETAIL_ROUTE_THREADS := $(DETAIL_ROUTE_THREADS_$(LEVEL))
+DETAIL_STAMP_EXTRA_dmx_top := DETAIL_ROUTE_THREADS
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # routed repair (top only, flow/reroute.tcl)
@@ -193,7 +200,7 @@ $(STAMPS)/grt.md5: $(D)/6_cts.odb FORCE
 	$(call stamp,$(D)/6_cts.odb $(LANE_SDC) flow/global_route.tcl flow/load.tcl,$(call stage_settings,ROUTE) $(BACKEND_SETTINGS))
 
 $(STAMPS)/route.md5: $(D)/7_grt.odb FORCE
-	$(call stamp,$(D)/7_grt.odb $(D)/reports/grt_wns.txt flow/detail_route.tcl flow/load.tcl,$(call stage_settings,ROUTE) ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS)
+	$(call stamp,$(D)/7_grt.odb $(D)/reports/grt_wns.txt flow/detail_route.tcl flow/load.tcl,$(call stage_settings,ROUTE) ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS $(DETAIL_STAMP_EXTRA_$(LEVEL)))
 
 ifeq ($(LEVEL),$(TOP))
 $(STAMPS)/reroute.md5: $(D)/7_route.odb FORCE
@@ -216,7 +223,7 @@ $(D)/7_grt.odb: $(STAMPS)/grt.md5
 	openroad -no_init -exit flow/global_route.tcl 2>&1 | tee $(LOGS)/7_grt.log
 
 $(D)/7_route.odb: $(STAMPS)/route.md5
-	openroad -no_init -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/7_route.log
+	ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) openroad -no_init -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
 # Shift-mode hold swaps can slow a cell that also carries a functional path, so the functional
 # setup round comes last.
