@@ -98,8 +98,6 @@ proc report_electrical {report label} {
   report_line $report "$label slew and capacitance: $pins pins over their limits"
 }
 report_electrical $report "global route"
-report_checks -path_delay max -group_path_count 20 -format end > $::env(LEVEL_DIR)/reports/grt_paths.rpt
-write_checkpoint 7_grt_routed
 
 # Repair on global route parasitics. Legalizing the repaired cells and rerouting them moved the
 # partition's output paths by up to 45 ps (run lane-7), so the repair is repeated on the new routes.
@@ -110,12 +108,10 @@ write_checkpoint 7_grt_routed
 # aware, congestion allowed) run top-25's first hold repair took 50 minutes for 98 resizes; after the
 # first round's incremental route (the router's defaults) its second round took 14 minutes in all.
 # Where the level sets ROUTE_REPAIR_PLAIN_UPDATES, an empty incremental route before the first round
-# gives the repairs those defaults too. Every incremental route allows congestion, since the
-# router stops on any overflow that the full route left (GRT-0116 on run top-33, 3 units), and
-# the overflow after each round is held to the level's limit instead.
+# gives the repairs those defaults too.
 if {[info exists ::env(ROUTE_REPAIR_PLAIN_UPDATES)]} {
   global_route -start_incremental
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental
 }
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   if {[info exists ::env(ROUTE_REPAIR_DESIGN)]} {
@@ -126,7 +122,7 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
   detailed_placement
   file delete -force $congestion
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+  global_route -end_incremental -congestion_report_file $congestion
   set overflow [congestion_overflow $congestion]
   report_line $report "after repair round $round overflow: $overflow units"
   if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
