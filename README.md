@@ -4,7 +4,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off; the top is not.** After the RTL freeze, faults in the RTL and constraints weaker than the documents were found (review rows M to U). Each is repaired with a test that failed before its fix (runs/bench.rst, bench-8 and bench-9). The partition with every repair, run lane-13, is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+1.7 ps setup at FF, +7.3 ps hold, 21.78 mW, IR drop 0.232%). The top with every repair, run top-33, was started from synthesis on lane-13's views. It times the north and east ports against north_clk and east_clk at their pins (review row R) and has the top's M6 supply pair back on the partitions' pin middle. Its first global route stage stopped on a congestion error in an incremental route, which the stage now allows, and it has not yet been routed (runs/top.rst, Run top-33). The last routed top, run top-31 (lane-12's views, before review rows R and U), failed its sign-off with 21 checks passed. Its failures stand in signoff/pending, and four of their causes are traced and mended for top-33 (runs/top.rst, Top-31's sign-off traced). The top's routed rows in the table come from top-29 and top-31.
+**Status: the partition is signed off; the top is not.** After the RTL freeze, faults in the RTL and constraints weaker than the documents were found (review rows M to U). Each is repaired with a test that failed before its fix (runs/bench.rst, bench-8 and bench-9). The partition with every repair, run lane-13, is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+1.7 ps setup at FF, +7.3 ps hold, 21.78 mW, IR drop 0.232%). The top with every repair, run top-33, was started from synthesis on lane-13's views. It times the north and east ports against north_clk and east_clk at their pins (review row R) and has the top's M6 supply pair back on the partitions' pin middle. Its global route left 3 units of overflow, on which the stage's first incremental route stops (GRT-0116). Allowing congestion there made the repair rounds stall, while a fresh session on the routed database repaired in minutes, so the stage is to be split into a route session and a repair session. Top-33 has no finished global route stage yet and has not been routed (runs/top.rst, Run top-33). The last routed top, run top-31 (lane-12's views, before review rows R and U), failed its sign-off with 21 checks passed. Its failures stand in signoff/pending, and four of their causes are traced and mended for top-33 (runs/top.rst, Top-31's sign-off traced). The top's routed rows in the table come from top-29 and top-31.
 
 Each figure names the run that made it, and runs/index.rst names each run's commit. The partition's sign-off figures come from run lane-13 (commit 6be4c6b), the routed top's from runs top-31 (the flow of commit 31f161a, sign-off at commit 3032746) and top-29 (the flow of commit f730e83), and older rows name their own runs.
 
