@@ -21,11 +21,15 @@ module dmx_lane_elastic_buffer (
   logic [255:0] read_data;
   logic [2:0] distance;
   logic [3:0] lock_count;
-  logic       search_start;
-  logic       search_end;
+  logic [4:0] miss_count;
+  logic [4:0] miss_limit;
+  logic       seen_zero;
+  logic       seen_two;
+  logic       distance_one;
   logic       distance_ok;
   logic       word_good;
   logic       word_ok;
+  logic       realign;
   logic       restart_settle;
   logic       restart;
 
@@ -56,23 +60,27 @@ module dmx_lane_elastic_buffer (
 
   assign restart = core_restart | restart_settle;
 
-  // lock checks. the first and the last cycle of a search take only distance 1: the first so that
-  // the lock count starts at the read point whatever the pointer held before (its reset value, or a
-  // load that the synchronizer had not yet caught up with), the last so that a writer whose rate or
-  // phase changed during the count (lane clocks that follow a rate switch late) cannot lock the
-  // lane at distance 0 or 2. the cycles between take any distance in {0, 1, 2}, so that jitter at a
-  // coincident phase does not stop the count
-  assign search_start = !locked && lock_count == 4'd0;
-  assign search_end = !locked && lock_count == 4'd15;
+  // lock checks. any distance in {0, 1, 2} passes, so that a synchronizer sample one cycle early or
+  // late at a coincident phase neither stops a search nor slips a lane. distances of both 0 and 2
+  // since one load mean that the writer's timing moved (lane clocks that follow a rate switch late),
+  // and they load the pointer again
   assign distance = write_pointer - read_pointer;
-  assign distance_ok = (search_start || search_end) ? distance == 3'd1 : distance <= 3'd2;
+  assign distance_one = distance == 3'd1;
+  assign distance_ok = distance <= 3'd2 && !(distance == 3'd0 && seen_two) && !(distance == 3'd2 && seen_zero);
   assign word_good = entry_lap[read_pointer[1:0]] == read_pointer[2];
   assign word_ok = distance_ok & word_good;
+
+  // a search locks only in a cycle with distance 1. one that sees no distance 1 for miss_limit
+  // cycles started from a stale pointer or lost an entry to its writer, so the pointer is loaded
+  // again and the count goes on. the limit lies above the 16-cycle runs of one sample that periodic
+  // jitter can give, and it rises with each such load, so that no period of jitter can put every
+  // load on the last cycle of a run
+  assign realign = !locked && word_ok && !distance_one && miss_count == miss_limit - 5'd1;
 
   // the pointer is loaded with the synchronized write pointer itself, because it is used one
   // cycle later, when it stands one entry behind the synchronized pointer (distance 1)
   always_comb begin
-    if (!lane_rst_n || restart || !word_ok) begin
+    if (!lane_rst_n || restart || !word_ok || realign) begin
       read_pointer_next = write_pointer;
     end else begin
       read_pointer_next = read_pointer + 3'd1;
@@ -104,8 +112,38 @@ module dmx_lane_elastic_buffer (
         slip_count <= slip_count + 8'd1;
       end
     end else if (!locked) begin
-      lock_count <= lock_count + 4'd1;
-      locked <= lock_count == 4'd15;
+      if (lock_count != 4'd15) begin
+        lock_count <= lock_count + 4'd1;
+      end
+      locked <= lock_count == 4'd15 && distance_one;
+    end
+  end
+
+  // distances seen since the last load
+  always_ff @(posedge clk) begin
+    if (!rst_n || !lane_rst_n || restart || !word_ok || realign) begin
+      seen_zero <= 1'b0;
+      seen_two <= 1'b0;
+    end else begin
+      seen_zero <= seen_zero | (distance == 3'd0);
+      seen_two <= seen_two | (distance == 3'd2);
+    end
+  end
+
+  // search cycles since the last distance 1
+  always_ff @(posedge clk) begin
+    if (!rst_n || !lane_rst_n || restart || !word_ok) begin
+      miss_count <= 5'd0;
+      miss_limit <= 5'd17;
+    end else if (realign) begin
+      miss_count <= 5'd0;
+      if (miss_limit != 5'd31) begin
+        miss_limit <= miss_limit + 5'd1;
+      end
+    end else if (locked || distance_one) begin
+      miss_count <= 5'd0;
+    end else begin
+      miss_count <= miss_count + 5'd1;
     end
   end
 
