@@ -79,13 +79,30 @@ name = "cvt_*"
 modes = ["shift"]
 input_pct = [0, 50]
 
+# the compensator and the output receiver clock these ports from north_clk and east_clk, which are
+# generated on their output ports, so in the functional modes the budgets count from those pins
 [[timing.port]]
 name = "cmp_*"
+modes = ["fullrate", "gbd12"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+against = "pin"
+
+[[timing.port]]
+name = "cmp_*"
+modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
 name = "out_*"
+modes = ["fullrate", "gbd12"]
+output_pct = [0, 45]
+against = "pin"
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
 output_pct = [0, 45]
 
 [[timing.port]]
