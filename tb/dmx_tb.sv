@@ -295,10 +295,19 @@ module dmx_tb;
 
   // converter lanes
 
+  typedef enum int {
+    JITTER_RANDOM,
+    JITTER_RUNS,
+    JITTER_ALTERNATE
+  } jitter_t;
+
   longint lane_half_fs [LANES];
   longint lane_phase_fs [LANES];
   longint lane_jitter_fs [LANES];
+  jitter_t lane_jitter_kind [LANES];
   int lane_hold [LANES];
+  bit lane_stopped [LANES];
+  int lane_restart_cycle [LANES];
   bit lane_regrid [LANES];
   int lane_phase_eighths [LANES];
   int inject_period;
@@ -341,6 +350,19 @@ module dmx_tb;
     next_seq[lane] = seq + 1;
   endfunction
 
+  // the periodic patterns follow the edge's place on the lane's grid, so a stopped clock resumes
+  // them in step
+  function automatic longint jitter_at(int lane, longint index);
+    case (lane_jitter_kind[lane])
+      JITTER_RUNS:
+        return ((index / 16) % 2 == 0) ? -lane_jitter_fs[lane] : lane_jitter_fs[lane];
+      JITTER_ALTERNATE:
+        return (index % 2 == 0) ? -lane_jitter_fs[lane] : lane_jitter_fs[lane];
+      default:
+        return longint'(random_range(-int'(lane_jitter_fs[lane]), int'(lane_jitter_fs[lane])));
+    endcase
+  endfunction
+
   task automatic lane_source(int lane);
     longint index;
     longint rise;
@@ -359,11 +381,16 @@ module dmx_tb;
       end
       rise = half + 2 * half * index + lane_phase_fs[lane];
       if (lane_jitter_fs[lane] > 0)
-        rise += longint'(random_range(-int'(lane_jitter_fs[lane]), int'(lane_jitter_fs[lane])));
+        rise += jitter_at(lane, index);
       wait_until_fs(rise);
       if (lane_hold[lane] > 0) begin
         lane_hold[lane]--;
+        lane_stopped[lane] = 1'b1;
         continue;
+      end
+      if (lane_stopped[lane]) begin
+        lane_stopped[lane] = 1'b0;
+        lane_restart_cycle[lane] = core_cycle;
       end
       lane_clk[lane] = 1'b1;
       launch(lane);
@@ -379,6 +406,15 @@ module dmx_tb;
     lane_half_fs[lane] = half_period_fs(period);
     lane_phase_fs[lane] = (2 * lane_half_fs[lane] * eighths) / 8;
     lane_phase_eighths[lane] = eighths;
+    lane_regrid[lane] = 1'b1;
+  endfunction
+
+  // core_clk rises with its source at odd multiples of the source's half period, as the lane grid
+  // does at phase 0, so the lane's rising edges fall offset_fs after core_clk's (before, if negative)
+  function automatic void set_lane_offset(int lane, real period, longint offset_fs);
+    lane_half_fs[lane] = half_period_fs(period);
+    lane_phase_fs[lane] = (offset_fs + 2 * lane_half_fs[lane]) % (2 * lane_half_fs[lane]);
+    lane_phase_eighths[lane] = 0;
     lane_regrid[lane] = 1'b1;
   endfunction
 
@@ -1604,13 +1640,334 @@ module dmx_tb;
   endtask
 
   // every lock lands on the read point, where a released word leaves 9 + phi cycles after its
-  // launch. Without jitter phi is a whole number of eighths, and exactly 1 at phase 0.
+  // launch. Without jitter phi is a whole number of eighths, and exactly 1 at phase 0. Jitter moves
+  // each launch, and the latency with it, by up to its amplitude.
   task automatic check_read_point(string event_name, int cycles);
+    real margin;
     measure_release(cycles);
-    for (int lane = 0; lane < LANES; lane++)
-      if (release_latency_worst[lane] < 9.0 - 0.01 || release_latency_worst[lane] > 10.0 + 0.01)
+    for (int lane = 0; lane < LANES; lane++) begin
+      margin = 0.01 + real'(lane_jitter_fs[lane]) * 1.0e-6 / core_period_nominal;
+      if (release_latency_worst[lane] < 9.0 - margin || release_latency_worst[lane] > 10.0 + margin)
         fail($sformatf("lane %0d locked off the read point after %s: released latency %0.3f cycles at phase %0d/8, expected 9 to 10",
                        lane, event_name, release_latency_worst[lane], lane_phase_eighths[lane]));
+    end
+  endtask
+
+  // lanes at a coincident phase under jitter
+
+  localparam int RELOCK_EDGES_MAX = 40;
+  localparam int RELOCK_TIMEOUT = 400;
+  localparam int JITTER_ROUNDS = 4;
+  localparam int JITTER_CORE_ROUNDS = 2;
+
+  typedef enum int {
+    LOCK_LANE_RESET,
+    LOCK_CORE_RESET,
+    LOCK_LANE_RESTART,
+    LOCK_CORE_RESTART
+  } lock_event_t;
+
+  string lock_event_text [4] = '{"lane reset", "core reset", "lane clock restart", "core_clk restart"};
+  string jitter_text [3] = '{"random 8 ps", "runs of 16 at 15 ps", "alternating 15 ps"};
+
+  bit edge_watch;
+  longint core_rise_fs;
+  longint lane_rise_fs [LANES];
+  longint lane_offset_fs [LANES];
+  longint edge_offset_min [LANES];
+  longint edge_offset_max [LANES];
+  int edges_early [LANES];
+  int edges_late [LANES];
+
+  bit relock_armed [LANES];
+  bit relock_dropped [LANES];
+  int relock_out_cycle [LANES];
+  int relock_start_cycle [LANES];
+  bit block_armed [LANES];
+  int block_first_cycle [LANES];
+  int events_pending;
+  int relock_count [4][3];
+  int relock_missed [4][3];
+  int relock_worst [4][3];
+
+  function automatic void record_offset(int lane, longint offset);
+    if (offset < edge_offset_min[lane])
+      edge_offset_min[lane] = offset;
+    if (offset > edge_offset_max[lane])
+      edge_offset_max[lane] = offset;
+    if (offset < 0)
+      edges_early[lane]++;
+    else if (offset > 0)
+      edges_late[lane]++;
+  endfunction
+
+  // each lane edge is paired with the core_clk edge less than half a period away, whichever comes first
+  always @(posedge north_clk) begin
+    core_rise_fs = now_fs();
+    if (edge_watch)
+      for (int lane = 0; lane < LANES; lane++)
+        if (core_rise_fs - lane_rise_fs[lane] < half_period_fs(core_period_nominal))
+          record_offset(lane, lane_rise_fs[lane] - core_rise_fs);
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_edge
+    always @(posedge lane_clk[lane]) begin
+      lane_rise_fs[lane] = now_fs();
+      if (edge_watch && lane_rise_fs[lane] - core_rise_fs < half_period_fs(core_period_nominal))
+        record_offset(lane, lane_rise_fs[lane] - core_rise_fs);
+    end
+  end
+
+  // out_valid has to fall before its rise counts, because after a pause of core_clk it is still
+  // high for one edge
+  always @(negedge east_clk)
+    for (int lane = 0; lane < LANES; lane++)
+      if (relock_armed[lane]) begin
+        if (!out_valid[lane]) begin
+          relock_dropped[lane] = 1'b1;
+        end else if (relock_dropped[lane]) begin
+          relock_out_cycle[lane] = core_cycle;
+          relock_armed[lane] = 1'b0;
+        end
+      end
+
+  always @(negedge north_clk)
+    for (int lane = 0; lane < LANES; lane++)
+      if (block_armed[lane] && cmp_blk_valid[lane] && cmp_blk_sob[lane]) begin
+        block_first_cycle[lane] = core_cycle - DRAIN_LATENCY;
+        block_armed[lane] = 1'b0;
+      end
+
+  function automatic void count_relock(int lane, lock_event_t lock_event, int relock_edge);
+    int kind;
+    kind = int'(lane_jitter_kind[lane]);
+    relock_count[lock_event][kind]++;
+    if (relock_edge > relock_worst[lock_event][kind])
+      relock_worst[lock_event][kind] = relock_edge;
+  endfunction
+
+  // raw_valid is not at the ports. On the released path out_valid rises after it by the bypass and
+  // merge stages and the skew shifter's history words, and edges are counted as the integration
+  // notes count them, the first after the event being edge 1.
+  function automatic void judge_relock(int lane, lock_event_t lock_event);
+    int relock_edge;
+    if (relock_armed[lane]) begin
+      relock_missed[lock_event][lane_jitter_kind[lane]]++;
+      relock_armed[lane] = 1'b0;
+      fail($sformatf("lane %0d did not relock within %0d core cycles after a %s with %s jitter",
+                     lane, RELOCK_TIMEOUT, lock_event_text[lock_event], jitter_text[lane_jitter_kind[lane]]));
+      return;
+    end
+    relock_edge = relock_out_cycle[lane] - lane_path_latency(lane, PATH_RELEASE) - history_depth - relock_start_cycle[lane];
+    count_relock(lane, lock_event, relock_edge);
+    if (relock_edge > RELOCK_EDGES_MAX)
+      fail($sformatf("lane %0d: raw_valid first rose at edge %0d after a %s with %s jitter, later than edge %0d",
+                     lane, relock_edge, lock_event_text[lock_event], jitter_text[lane_jitter_kind[lane]], RELOCK_EDGES_MAX));
+  endfunction
+
+  // after a core reset out_valid waits for the refresh, so only the first valid drained block shows
+  // the lock. raw_valid rose at or before its first word and after the first word of the invalid
+  // block before it, unless that is the first block after the reset, which is drained invalid anyway.
+  function automatic void judge_block(int lane);
+    int relock_edge;
+    if (block_armed[lane]) begin
+      relock_missed[LOCK_CORE_RESET][lane_jitter_kind[lane]]++;
+      block_armed[lane] = 1'b0;
+      fail($sformatf("lane %0d drained no valid block after a core reset with %s jitter", lane, jitter_text[lane_jitter_kind[lane]]));
+      return;
+    end
+    relock_edge = block_first_cycle[lane] - relock_start_cycle[lane];
+    count_relock(lane, LOCK_CORE_RESET, relock_edge);
+    if (relock_edge - BLOCK_WORDS >= RELOCK_EDGES_MAX)
+      fail($sformatf("lane %0d: the block from edge %0d after a core reset with %s jitter was drained invalid, so raw_valid rose later than edge %0d",
+                     lane, relock_edge - BLOCK_WORDS, jitter_text[lane_jitter_kind[lane]], RELOCK_EDGES_MAX));
+  endfunction
+
+  task automatic wait_relock();
+    int waited;
+    waited = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      while (relock_armed[lane] && waited < RELOCK_TIMEOUT) begin
+        wait_cycles(1);
+        waited++;
+      end
+  endtask
+
+  // anywhere in the 32-edge period of the runs pattern
+  task automatic random_point();
+    wait_cycles(random_range(0, 31));
+    #(real'(random_range(0, 999)) * core_period_nominal / 1000.0);
+  endtask
+
+  task automatic arm_relock(int lane);
+    relock_dropped[lane] = 1'b0;
+    relock_armed[lane] = 1'b1;
+  endtask
+
+  task automatic jitter_lane_reset(int lane, real period);
+    random_point();
+    steady[lane] = 1'b0;
+    lane_rst_n[lane] = 1'b0;
+    #(12.0 * period);
+    lane_rst_n[lane] = 1'b1;
+    relock_start_cycle[lane] = core_cycle;
+    arm_relock(lane);
+    events_pending--;
+  endtask
+
+  task automatic jitter_lane_stop(int lane);
+    random_point();
+    steady[lane] = 1'b0;
+    arm_relock(lane);
+    lane_restart_cycle[lane] = -1;
+    lane_hold[lane] = random_range(6, 12);
+    slips_expected[lane]++;
+    events_pending--;
+  endtask
+
+  // lanes 0, 3 and 6 take random jitter, 1, 4 and 7 runs of 16, 2 and 5 alternating, and even lanes
+  // rise after core_clk, odd lanes before it. A relock may land on the other read point of a
+  // coincident phase, so steady waits until the drain no longer carries words from before the event.
+  task automatic coincident_jitter(string rate_name, real period, int rounds, int core_rounds);
+    for (int lock_event = 0; lock_event < 4; lock_event++)
+      for (int kind = 0; kind < 3; kind++) begin
+        relock_count[lock_event][kind] = 0;
+        relock_missed[lock_event][kind] = 0;
+        relock_worst[lock_event][kind] = 0;
+      end
+
+    // the lanes move to their phases in a lane reset, which counts as the first
+    set_steady('1, 1'b0);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_rst_n[lane] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_jitter_kind[lane] = jitter_t'(lane % 3);
+      lane_jitter_fs[lane] = (lane % 3 == 0) ? 8000 : 15000;
+      lane_offset_fs[lane] = longint'(random_range(1000, 3000));
+      if (lane % 2 == 1)
+        lane_offset_fs[lane] = -lane_offset_fs[lane];
+      set_lane_offset(lane, period, lane_offset_fs[lane]);
+    end
+    #(12.0 * period);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rst_n[lane] = 1'b1;
+      relock_start_cycle[lane] = core_cycle;
+      arm_relock(lane);
+    end
+    wait_relock();
+    for (int lane = 0; lane < LANES; lane++)
+      judge_relock(lane, LOCK_LANE_RESET);
+    wait_cycles(DRAIN_LATENCY);
+    set_steady('1, 1'b1);
+    check_read_point("a lane reset into a coincident phase", 40);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      edge_offset_min[lane] = 64'sh7FFF_FFFF_FFFF_FFFF;
+      edge_offset_max[lane] = -64'sh7FFF_FFFF_FFFF_FFFF;
+      edges_early[lane] = 0;
+      edges_late[lane] = 0;
+    end
+    edge_watch = 1'b1;
+
+    // core resets first, because they clear the slip counts checked at the end. Each waits out the
+    // hold of 450 cycles, so they get fewer rounds.
+    for (int round = 0; round < core_rounds; round++) begin
+      random_point();
+      pulse_core_reset(8.0 * period);
+      for (int lane = 0; lane < LANES; lane++) begin
+        relock_start_cycle[lane] = core_cycle;
+        block_armed[lane] = 1'b1;
+      end
+      wait_requests(4000);
+      wait_cycles(20);
+      for (int lane = 0; lane < LANES; lane++)
+        judge_block(lane);
+      set_steady('1, 1'b1);
+      check_read_point("a core reset under jitter", 40);
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      events_pending = LANES;
+      for (int lane = 0; lane < LANES; lane++) begin
+        automatic int index = lane;
+        fork
+          jitter_lane_reset(index, period);
+        join_none
+      end
+      wait (events_pending == 0);
+      wait_relock();
+      for (int lane = 0; lane < LANES; lane++)
+        judge_relock(lane, LOCK_LANE_RESET);
+      wait_cycles(DRAIN_LATENCY);
+      set_steady('1, 1'b1);
+      check_read_point("a lane reset under jitter", 40);
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      events_pending = LANES;
+      for (int lane = 0; lane < LANES; lane++) begin
+        automatic int index = lane;
+        fork
+          jitter_lane_stop(index);
+        join_none
+      end
+      wait (events_pending == 0);
+      wait_relock();
+      for (int lane = 0; lane < LANES; lane++) begin
+        relock_start_cycle[lane] = lane_restart_cycle[lane];
+        judge_relock(lane, LOCK_LANE_RESTART);
+      end
+      wait_cycles(DRAIN_LATENCY);
+      set_steady('1, 1'b1);
+      check_read_point("a lane clock restart under jitter", 40);
+    end
+
+    // clk_rst_n at its minimum, timed as in the other runs. core_clk has stopped before it ends
+    for (int round = 0; round < rounds; round++) begin
+      random_point();
+      set_steady('1, 1'b0);
+      for (int lane = 0; lane < LANES; lane++)
+        arm_relock(lane);
+      @(posedge pll_a);
+      #(period_a / 2.0 + 0.05);
+      clk_rst_n = 1'b0;
+      #(4.0 * PLL_B_PERIOD_NS + 0.01);
+      clk_rst_n = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        relock_start_cycle[lane] = core_cycle;
+        slips_expected[lane]++;
+      end
+      wait_relock();
+      for (int lane = 0; lane < LANES; lane++)
+        judge_relock(lane, LOCK_CORE_RESTART);
+      wait_cycles(DRAIN_LATENCY);
+      set_steady('1, 1'b1);
+      check_read_point("a core_clk restart under jitter", 40);
+    end
+    edge_watch = 1'b0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("%s lane %0d, %s jitter at %0.3f ps: rising edges %0.3f to %0.3f ps from core_clk's, %0d before and %0d after",
+               rate_name, lane, jitter_text[lane_jitter_kind[lane]], real'(lane_offset_fs[lane]) / 1000.0,
+               real'(edge_offset_min[lane]) / 1000.0, real'(edge_offset_max[lane]) / 1000.0, edges_early[lane], edges_late[lane]);
+      if (edges_early[lane] == 0 || edges_late[lane] == 0)
+        fail($sformatf("lane %0d: jitter never moved lane_clk across core_clk's edge", lane));
+      if (edge_offset_min[lane] < lane_offset_fs[lane] - lane_jitter_fs[lane] || edge_offset_max[lane] > lane_offset_fs[lane] + lane_jitter_fs[lane])
+        fail($sformatf("lane %0d: lane_clk rises %0.3f to %0.3f ps from core_clk, outside its offset and jitter",
+                       lane, real'(edge_offset_min[lane]) / 1000.0, real'(edge_offset_max[lane]) / 1000.0));
+    end
+    for (int lock_event = 0; lock_event < 4; lock_event++)
+      for (int kind = 0; kind < 3; kind++)
+        if (lock_event == LOCK_CORE_RESET)
+          $display("%s %s, %s jitter: %0d relocks, %0d missed, first valid block from edge %0d at worst",
+                   rate_name, lock_event_text[lock_event], jitter_text[kind], relock_count[lock_event][kind],
+                   relock_missed[lock_event][kind], relock_worst[lock_event][kind]);
+        else
+          $display("%s %s, %s jitter: %0d relocks, %0d missed, raw_valid first high at edge %0d at worst",
+                   rate_name, lock_event_text[lock_event], jitter_text[kind], relock_count[lock_event][kind],
+                   relock_missed[lock_event][kind], relock_worst[lock_event][kind]);
+    for (int lane = 0; lane < LANES; lane++)
+      check_lane_status(lane, 1'b1, 1'b0, 1'b1);
   endtask
 
   task automatic run_phase();
@@ -1675,6 +2032,10 @@ module dmx_tb;
       $display("phase sweep lane %0d, released latency in cycles at phase 0/8 to 7/8:%s", lane, row);
       check_lane_status(lane, 1'b1, 1'b0, 1'b0);
     end
+
+    coincident_jitter("fullrate", period_a, JITTER_ROUNDS, JITTER_CORE_ROUNDS);
+    switch_rate(1'b1);
+    coincident_jitter("gbd12", PLL_B_PERIOD_NS, 1, 1);
   endtask
 
   task automatic run_corrections();
@@ -2794,6 +3155,8 @@ module dmx_tb;
     inject_period = 0;
     raw_phase_known = 1'b0;
     raw_phase = 0;
+    edge_watch = 1'b0;
+    core_rise_fs = 0;
     window_first = 32'h7FFF_FFFF;
     window_last = 32'h7FFF_FFFF;
     core_cycle = 0;
@@ -2828,7 +3191,13 @@ module dmx_tb;
       cmp_ret_valid[lane] = 1'b0;
       cmp_ret_sob[lane] = 1'b0;
       lane_jitter_fs[lane] = 0;
+      lane_jitter_kind[lane] = JITTER_RANDOM;
       lane_hold[lane] = 0;
+      lane_stopped[lane] = 1'b0;
+      lane_restart_cycle[lane] = -1;
+      lane_rise_fs[lane] = 0;
+      relock_armed[lane] = 1'b0;
+      block_armed[lane] = 1'b0;
       next_seq[lane] = 0;
       invalid_total[lane] = 0;
       for (int slot = 0; slot < LOG_SIZE; slot++) begin
