@@ -49,8 +49,24 @@ foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
     -pitch $field_pitch -offset [expr {$field_offset + $first * $field_pitch}] -number_of_straps $count
 }
 
+# The compensator's pins and lane 7's converter band leave the die through its top rows. With the
+# last M6 pair 2.1 um under the core's north edge the global route overflowed there and read -378.9 ps
+# (run top-33), and with that pair moved to 4.25 um a route of the same tree had no overflow and read
+# -132.5 ps. A pair that would come nearer the edge than PDN_M6_NORTH_CLEARANCE stands there instead.
+set core_height [micron [expr {[[$block getCoreArea] yMax] - [[$block getCoreArea] yMin]}]]
+set m6_pitch $::env(PDN_M6_PITCH)
+set pair_top [expr {1.5 * $::env(PDN_M6_WIDTH) + $::env(PDN_M6_SPACING)}]
+set m6_limit [expr {$core_height - $::env(PDN_M6_NORTH_CLEARANCE) - $pair_top}]
+set m6_pairs [expr {int(floor(($m6_limit - $::env(PDN_M6_OFFSET)) / $m6_pitch)) + 1}]
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
-  -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
+  -pitch $m6_pitch -offset $::env(PDN_M6_OFFSET) -number_of_straps $m6_pairs
+set last_offset [expr {$::env(PDN_M6_OFFSET) + ($m6_pairs - 1) * $m6_pitch}]
+set north_pair none
+if {$last_offset + $m6_pitch + $pair_top <= $core_height} {
+  set north_pair [format "%.3f um" $m6_limit]
+  add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
+    -pitch $m6_pitch -offset $m6_limit -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -spacing $::env(PDN_M7_SPACING) \
   -pitch $::env(PDN_M7_PITCH) -offset $::env(PDN_M7_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
@@ -138,6 +154,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 report_line $report "taps and end caps: $taps"
 report_line $report [format "largest distance to a tap along a row: %.2f um" $tap_gap]
 report_line $report "straps: M5 $::env(PDN_STRAP_WIDTH) um at $::env(PDN_TOP_STRAP_PITCH) um (over the SRAMs $::env(PDN_STRAP_PITCH) um, between them one more every $::env(PDN_FIELD_STRAP_PITCH) um), M6 $::env(PDN_M6_WIDTH) um at $::env(PDN_M6_PITCH) um, M7 $::env(PDN_M7_WIDTH) um at $::env(PDN_M7_PITCH) um"
+report_line $report [format "M6 pairs: %d at the pitch, the last at %.3f um above the core's south edge, the north pair at %s (clearance %.2f um)" $m6_pairs $last_offset $north_pair $::env(PDN_M6_NORTH_CLEARANCE)]
 report_line $report "unconnected supply pins: [llength $missing]"
 report_line $report [format "M6 pair at %.3f and %.3f um around the partitions' supply pin middle at %.3f um" \
   [dict get $pair_strap VDD] [dict get $pair_strap VSS] $pin_middle]

@@ -143,6 +143,8 @@ PDN_M7_OFFSET := 6.36
 # read 3.90% and 3.78% at a 40 um feed pitch, 2.91% and 2.90% with the pair centred. The power grid
 # stage fails when the pair is off the middle.
 PDN_M6_OFFSET := 12.768
+# No M6 pair within 4.25 um of the core's north edge, where top-32's last pair stood and routed clean.
+export PDN_M6_NORTH_CLEARANCE := 4.25
 # The layer under the top's lowest layer over the partitions. The routing view keeps its obstruction
 # only in the pin bands, and the floorplan blocks the rest (flow/floorplan_top.tcl).
 export FLOOR_PARTITION_OPEN_LAYER := M5
