@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to 13 come from the first review and rows A to D from a second review of the revised plan. Rows E to L were found by the runs, and the changes made for rows F and G were each reviewed on their own. Rows M to S were found after the RTL freeze, by simulating cases that the testbench did not apply and by reading the constraints against the documents, and row T by a review of the first fixes for rows M, N and Q, which worked cases through them cycle by cycle in small simulations of the mux and the elastic buffer. Row U was found in the same way as rows M to S, by simulating rate switches whose lane clocks change rate a few cycles after core_clk. Every fix below is in the specification and the interface manual. Results of the testbench runs named below are in the run records (Testbench and function checks).
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to 13 come from the first review and rows A to D from a second review of the revised plan. Rows E to L were found by the runs, and the changes made for rows F and G were each reviewed on their own. Rows M to S were found after the RTL freeze, by simulating cases that the testbench did not apply and by reading the constraints against the documents, and row T by a review of the first fixes for rows M, N and Q, which worked cases through them cycle by cycle in small simulations of the mux and the elastic buffer. Row U was found in the same way as rows M to S, by simulating rate switches whose lane clocks change rate a few cycles after core_clk, and row V by simulating lanes at a coincident phase under lane clock jitter. Every fix below is in the specification and the interface manual. Results of the testbench runs named below are in the run records (Testbench and function checks).
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ The plan was reviewed before design work by working concrete cases through it an
    * - M
      - The first cycle of a lock search accepted any distance in {0, 1, 2}. After a lane reset the writer's first step had often not yet passed the pointer synchronizer, so the count started at d = 0 and the released output came 8 + φ cycles after the launch. After a core reset the read pointer's reset value was compared as if it had been loaded, and a lane could lock at d = 2, reading an entry 1 − φ cycles before its rewrite (released latency 11.000 cycles near one phase).
      - serious
-     - The first cycle of a search accepts a word only at d = 1, and any other distance loads the pointer again.
+     - The first cycle of a search accepted a word only at d = 1, and any other distance loaded the pointer again. Row V replaces that rule with a lock only in a cycle that shows d = 1, which covers both cases.
      - phase run, where every lane reset, lane clock restart and core reset is followed by a released-latency check of 9 to 10 cycles at each of eight phases
    * - N
      - Nothing told a lane that core_clk had paused. A pause that is a multiple of eight lane cycles (clk_rst_n at its minimum misses eight pll_a edges) left pointers and lap bits in agreement, so no lane slipped and the words of the pause were skipped with out_valid high, and pauses of 6 or 7 cycles let rewritten words out with raw_valid high before the slip.
@@ -180,5 +180,10 @@ The plan was reviewed before design work by working concrete cases through it an
    * - U
      - Only the first cycle of a lock search had to show d = 1. After a rate switch whose lane clocks run on at the old rate for a few cycles after core_clk has restarted, d climbed toward 2 while the faster writer pulled ahead, fell back to 0 when the lane clock stopped and restarted, and the count completed at d = 0. Such a lane read each entry 1 + φ cycles after its write and released its words at 8 + φ cycles, one launch early, until its next slip.
      - serious
-     - The 16th cycle of the count must show d = 1 as well, and any other distance there loads the pointer again. The cycles between still take any distance in {0, 1, 2}, so that jitter at a coincident phase does not stop the count.
+     - The 16th cycle of the count had to show d = 1 as well, and any other distance there loaded the pointer again. Row V replaces that rule: distances of both 0 and 2 since one load, which a writer that changes rate walks through, load the pointer again or slip the lane.
      - clockmux run (six rate switches under traffic, four with the lane clocks moving 6 pll_b cycles plus up to 5 ns after core_clk restarts and two with them moving before it, the read point of every lane checked after each relock; 3 lanes off the read point on the buffer before the fix)
+   * - V
+     - The lock search took d = 1 only in its first and its 16th cycle. At a phase where lane_clk's edges fall 1 to 3 ps from core_clk's, jitter decides whether the pointer synchronizer takes each step an edge early or late. With alternating early and late edges the first cycle never showed d = 1, and with runs of 16 edges of one sample the 16th never did, so after most lock events the lane did not relock within 400 cycles. Under random jitter of 8 ps it relocked as late as edge 140, against 18 to 23 in the integration notes.
+     - serious
+     - Every cycle takes any distance in {0, 1, 2}, and the lane locks at the first cycle with d = 1 once 16 good cycles have passed, so it locks on the read point on an early or a late sample. A search that sees no d = 1 for 17 cycles (a stale start, or a writer that moved by one entry) loads the pointer again and keeps its count, with the limit rising by one at each such load, up to 31, so that no period of jitter can put every load on the last cycle of a run. Distances of both 0 and 2 since one load load the pointer again in SEARCH and slip the lane when it is LOCKED. A lane under such jitter relocks by edge 57 (integration notes, Reset sequence).
+     - phase run (every lane 1 to 3 ps from core_clk under random, runs-of-16 and alternating jitter, four kinds of lock event at random points, relock edge and read point checked; fails on the buffer before the change), clockmux run (row U's rate switches), and a scratch model of the buffer alone with runs of 16, 17, 24 and 40 edges

@@ -402,13 +402,16 @@ The read pointer rptr, also 3 bits, is loaded once when the buffer starts to sea
      - Leaves when
      - Goes to
    * - SEARCH
-     - 16 consecutive cycles with every word good, d = 1 in the first and the 16th and d in {0, 1, 2} in the others
+     - the first cycle with d = 1 once 16 consecutive cycles have had every word good and d in {0, 1, 2}
      - LOCKED
    * - SEARCH
-     - d other than 1 in the first or the 16th cycle, d outside {0, 1, 2} in the others, or a word not good
-     - SEARCH, rptr reloaded
+     - d outside {0, 1, 2}, d = 0 and d = 2 both seen since rptr was loaded, or a word not good
+     - SEARCH, rptr reloaded, count cleared
+   * - SEARCH
+     - no d = 1 for the miss limit of cycles, which is 17 at the start of a search and rises by one with each such reload, up to 31
+     - SEARCH, rptr reloaded, count kept
    * - LOCKED
-     - d outside {0, 1, 2}, or a word not good (a slip)
+     - d outside {0, 1, 2}, d = 0 and d = 2 both seen since rptr was loaded, or a word not good (a slip)
      - SEARCH, rptr reloaded, slip count incremented
    * - any
      - core_restart is high

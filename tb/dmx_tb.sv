@@ -1655,9 +1655,9 @@ module dmx_tb;
 
   // lanes at a coincident phase under jitter
 
-  // the table's last relock edge (23), one search on a stale sample until the miss limit or a bad
+  // the table's last relock edge (24), one search on a stale sample until the miss limit or a bad
   // word replaces it (17), and up to 16 cycles after the count until the synchronizer shows d = 1
-  localparam int RELOCK_EDGES_MAX = 56;
+  localparam int RELOCK_EDGES_MAX = 57;
   localparam int RELOCK_TIMEOUT = 400;
   localparam int JITTER_ROUNDS = 4;
   localparam int JITTER_CORE_ROUNDS = 2;
