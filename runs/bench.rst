@@ -351,3 +351,32 @@ The function checks in the CI run on commit 8b965e8 (clean clone, empty HOME, th
     PASS  mutants      2 of 2 items passed, 632 s     28 of 30, 16 of 20 in control logic
 
 The survivors are 25 (the test clock gate's select), 27 (core_reset_n inverted in forward_enable's next value, which only starts the forwarded clocks during the first core reset, where the interface leaves them undefined) and 93, 99, 106 and 109 (the status crossing's handshake), for the reasons given above. Gatesim runs only in the whole sign-off of each level and has not been run on these changes.
+
+Bench-10: lock at a coincident phase under lane clock jitter
+-----------------------------------------------------------
+
+Review row V: with d = 1 required in the first and the 16th cycle of a lock search, a lane whose clock edges fall next to core_clk's relocked late or never under jitter. The phase run now ends with every lane clock 1 to 3 ps after (even lanes) or before (odd lanes) core_clk's rising edges, under random jitter of 8 ps (lanes 0, 3 and 6), runs of 16 edges 15 ps early and 16 edges 15 ps late (lanes 1, 4 and 7), or alternating edges 15 ps early and late (lanes 2 and 5). In fullrate it applies four rounds of lane resets, lane clock stops of 6 to 12 cycles and clk_rst_n pulses at their minimum lengths, and two core resets, each at a random point of the runs pattern's 32-edge period, and gbd12 follows a rate switch with one round of each. After each event the relock edge is taken from out_valid on the released path (after a core reset, from the first valid drained block), counted as the integration notes count it and held to their bound of 57, and every lane's read point is checked. Each lane edge is paired with the nearest core_clk edge, so a run whose lanes are not at the coincidence, or whose jitter never crosses it, fails.
+
+On the elastic buffer before the change (commit aeaf51f's parent), seeds 1 and 2 fail at the first event. Lanes with runs of 16 missed 30 of 30 lane resets, 22 of 24 lane clock restarts, 23 of 24 core_clk restarts and 12 of 12 core resets (a 400-cycle limit), lanes with alternating jitter missed every event, and lanes with random jitter relocked as late as edge 140. On the changed buffer the run passes at seeds 1 to 6 with the bound of 57, and at seeds 1 to 12 every lane relocked on its read point with no extra slip. Worst relock edges, fullrate and gbd12, seeds 1 to 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Random 8 ps
+     - Runs of 16
+     - Alternating
+   * - lane reset
+     - 30, 28
+     - 46, 47
+     - 22, 22
+   * - lane clock restart
+     - 28, 24
+     - 35, 35
+     - 20, 20
+   * - core_clk restart
+     - 36, 26
+     - 44, 46
+     - 21, 21
+
+After a core reset the first valid block began at edge 66 in every case, the second block after the reset, and an instrumented scratch copy of the bench read the relock itself at edges 20 to 35. The same copy measured the relock table without jitter at the eight phases (256 events of each kind over seeds 1 to 4): lane reset 21 to 23 (244 of 256 through the miss limit's reload), core reset 20, lane clock restart 19, core_clk restart 19 to 21 (96 through the reload). The phase run grows from 23,477 to 29,220 core cycles, about 0.3 s of wall time. Sign-off's bench check notes that the runs together take more than its 40 s, which slows gatesim and mutants; that was so before this change.
