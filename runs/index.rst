@@ -188,6 +188,16 @@ Every run below was made on this machine from the commit that its record names, 
      - 0
      - 0
      - 3,669
+   * - lane-14
+     - dmx_lane, the lock at the first d = 1 after the count (review row V, commit aeaf51f), scan input buffers derated in the shift hold repair (commit 89164ea)
+     - sign-off, SIGNOFF PASS (26 passed)
+     - +3.1 (FF)
+     - 0
+     - −
+     - +7.3
+     - 0
+     - 0
+     - 3,669
    * - top-2
      - dmx_top, partition model from its clock tree stage
      - clock tree (three runs, none converged)

@@ -427,3 +427,54 @@ Its hand-off LEF is byte-identical to lane-12's, so the top's floorplan and pin 
    * - cell area after routing
      - 3,678 um²
      - 3,669 um²
+
+Run lane-14
+-----------
+
+Run lane-14 is the partition with review row V's lock rule (commit aeaf51f): the search locks at the first cycle with d = 1 once 16 good cycles have passed. It ran from synthesis at 15:14 to its views at 15:42, on eight routing threads, with 22,862 cells after synthesis. Sign-off's slack check on that layout failed on one shift-mode hold path at FF::
+
+    fail hold/shift/FF: -0.00114 ns (at least 0), scan_in[3] to u_capture.capture_data[206]$_DFF_N_/SI; 1 of 8790 endpoints miss
+
+The path runs from the scan input through its input buffer to the first register of chain 3. The tree stage's shift repair had left it at +9.9 ps, routing took it to −4.2 ps in the flow's own timing, and the ECO's flavour swap took the buffer to RVT and the path to −0.9 ps, with no slower flavour left. A margin of 20 ps for every shift path in that repair ran out of buffers (2,579, RSZ-0060). The repair now times the eight scan input buffers at half their early delay (commit 89164ea), and the partition ran again from its tree at 16:50::
+
+    shift hold wns before -41.0 ps
+    shift hold wns after 9.9 ps (8 scan input buffers at half their early delay)
+    routed shift FF setup wns 1628.6 tns 0.0 hold wns 7.4 ps
+
+The whole sign-off (commit d6d73d0's configuration, eight jobs, 20 minutes with the top's placement beside it, --record) passed::
+
+    setup/fullrate/FF | 0.003138 ns (at least 0), cvt_data[109] to u_capture.capture_data[109]$_DFF_N_/D
+    hold/fullrate/FF  | 0.00797 ns (at least 0), skew_data[80]$_DFF_P_/QN to skew_data[229]$_DFF_P_/SI
+    hold, worst       | 0.007282 ns (shift, SS)
+    drop/VDD | 0.26957 % (at most 0.5), drop/VSS | 0.20029 %
+    mutants  | 26 of 30 caught, 17 of 20 in control logic
+    SIGNOFF PASS dmx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its hand-off LEF is byte-identical to lane-13's, so the top's floorplan and pin plan stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-13
+     - lane-14
+   * - cells after synthesis
+     - 22,853
+     - 22,862
+   * - setup, worst (fullrate, FF)
+     - +1.7 ps
+     - +3.1 ps
+   * - hold, worst (shift, SS)
+     - +7.3 ps
+     - +7.3 ps
+   * - power (TT, workload)
+     - 21.78 mW
+     - 21.75 mW
+   * - IR drop, VDD and VSS
+     - 0.227%, 0.232%
+     - 0.270%, 0.200%
+   * - cell area after routing
+     - 3,669 um²
+     - 3,669 um²
+
+The mutant check drew its mutants anew for the changed RTL. Two of the three survivors of the control draw are in the new lock logic: the miss limit's rise with bit 4 stuck at 0, which drops the limit to 2 after the first reload by the miss limit instead of raising it to 18, and the clear of seen_two at a load turned into a set, which makes a search that loaded on an early sample reload at its first late one. The bench's runs do not tell either from the design. Coverage misses the saturation of the miss limit at 31, which no run reaches.

@@ -4,21 +4,21 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off; the top is not.** After the RTL freeze, faults in the RTL and constraints weaker than the documents were found (review rows M to U). Each is repaired with a test that failed before its fix (runs/bench.rst, bench-8 and bench-9). The partition with every repair, run lane-13, is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+1.7 ps setup at FF, +7.3 ps hold, 21.78 mW, IR drop 0.232%). The top with every repair, run top-33, was started from synthesis on lane-13's views. It times the north and east ports against north_clk and east_clk at their pins (review row R) and has the top's M6 supply pair back on the partitions' pin middle. Its global route left 3 units of overflow, on which the stage's first incremental route stops (GRT-0116). Allowing congestion there made the repair rounds stall, while a fresh session on the routed database repaired in minutes, so the stage is to be split into a route session and a repair session. Top-33 has no finished global route stage yet and has not been routed (runs/top.rst, Run top-33). The last routed top, run top-31 (lane-12's views, before review rows R and U), failed its sign-off with 21 checks passed. Its failures stand in signoff/pending, and four of their causes are traced and mended for top-33 (runs/top.rst, Top-31's sign-off traced). The top's routed rows in the table come from top-29 and top-31.
+**Status: the partition is signed off; the top is not.** After the RTL freeze, faults in the RTL and constraints weaker than the documents were found (review rows M to V). Each is repaired with a test that failed before its fix (runs/bench.rst, bench-8 to bench-10). The partition with every repair, run lane-14, is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+3.1 ps setup at FF, +7.3 ps hold, 21.75 mW, IR drop 0.270%). The top with every repair, run top-34, was started from placement on lane-14's views, whose LEF is identical to lane-13's, with the power grid's last M6 pair kept 4.25 um under the core's north edge. That pair had caused run top-33's 3 units of global route overflow, on which top-33's repair rounds stopped (runs/top.rst). Its clock tree read −214.6 ps at SS and −197.8 ps at FF on placement parasitics (row E), and its global route was running at this commit. The last routed top, run top-31 (lane-12's views, before review rows R, U and V), failed its sign-off with 21 checks passed. Its failures stand in signoff/pending, and four of their causes are traced and mended for the next routed top (runs/top.rst, Top-31's sign-off traced). The top's routed rows in the table come from top-29 and top-31.
 
-Each figure names the run that made it, and runs/index.rst names each run's commit. The partition's sign-off figures come from run lane-13 (commit 6be4c6b), the routed top's from runs top-31 (the flow of commit 31f161a, sign-off at commit 3032746) and top-29 (the flow of commit f730e83), and older rows name their own runs.
+Each figure names the run that made it, and runs/index.rst names each run's commit. The partition's sign-off figures come from run lane-14 (commit aeaf51f's RTL, the flow of commit 89164ea, sign-off at commit d6d73d0), the routed top's from runs top-31 (the flow of commit 31f161a, sign-off at commit 3032746) and top-29 (the flow of commit f730e83), and older rows name their own runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, dmx_lane, repaired RTL | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (lane-12 before review row U: 26) | lane-13, sign-off |
-| Setup, all modes, SS, 5% OCV, dmx_lane | 0 ps | +1.7 ps (fullrate at FF, a converter capture, the worst mode and corner); +13.9 ps at SS | lane-13, sign-off |
-| Hold, all modes and corners, dmx_lane | 0 ps | +7.3 ps | lane-13, sign-off |
-| Slew, capacitance and fanout, dmx_lane | Liberty and SDC limits, 320 ps slew | passes (worst slew 260.4 ps at SS) | lane-13, sign-off |
-| Static IR drop, dmx_lane | 0.5% | 0.227% VDD, 0.232% VSS | lane-13, sign-off |
-| Power, dmx_lane, workload | | 21.78 mW (TT, fullrate) | lane-13, sign-off |
-| Routing, DRC and LVS, dmx_lane | clean | 0 router violations, DRC and LVS pass (metal traced to the cells' pins) | lane-13, sign-off |
+| Sign-off, dmx_lane, repaired RTL | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (lane-13 before review row V: 26) | lane-14, sign-off |
+| Setup, all modes, SS, 5% OCV, dmx_lane | 0 ps | +3.1 ps (fullrate at FF, a converter capture, the worst mode and corner); +13.5 ps at SS | lane-14, sign-off |
+| Hold, all modes and corners, dmx_lane | 0 ps | +7.3 ps (shift, SS) | lane-14, sign-off |
+| Slew, capacitance and fanout, dmx_lane | Liberty and SDC limits, 320 ps slew | passes (worst slew 277.3 ps at SS) | lane-14, sign-off |
+| Static IR drop, dmx_lane | 0.5% | 0.270% VDD, 0.200% VSS | lane-14, sign-off |
+| Power, dmx_lane, workload | | 21.75 mW (TT, fullrate) | lane-14, sign-off |
+| Routing, DRC and LVS, dmx_lane | clean | 0 router violations, DRC and LVS pass (metal traced to the cells' pins) | lane-14, sign-off |
 | Elastic buffer crossing bounds, dmx_lane | pointer half a period, entries one period | pointer 112.6 ps (slack 289.9 ps), entries 463.1 ps (slack 339.9 ps) at SS | lane-12, own timing session |
-| Clocks inside dmx_lane | | skew 20.0 ps, latency up to 171.9 ps (scan_clk at SS), clock slew 25.5 ps, port skew 12.1 ps | lane-13, sign-off |
+| Clocks inside dmx_lane | | skew 22.7 ps, latency up to 176.2 ps (scan_clk at SS), clock slew 31.9 ps, port skew 14.7 ps | lane-14, sign-off |
 | Setup, fullrate, SS, dmx_top | 0 ps | −229.6 ps after the clock tree, on placement parasitics; −239.4 ps flat | top-4 (cts-4), flat check on cts-4 |
 | Setup, fullrate, SS, dmx_top, new pin plan | 0 ps | −173.0 ps after the clock tree, on placement parasitics | top-5 |
 | Setup, fullrate, SS, dmx_top, SRAM enables unshared | 0 ps | −148.2 ps after the clock tree, on placement parasitics, all on review row E's paths (lane 7's converter inputs, lanes 0 and 1's outputs) | top-8 |
@@ -69,8 +69,8 @@ Each figure names the run that made it, and runs/index.rst names each run's comm
 | Released bypass latency, pin to pin | at most 11 cycles | 10, at every phase of every lane and after every lock event | bench-8, test=workload and test=phase |
 | Lane throughput | 19.2 GS/s | 19.201 | bench, test=workload |
 | Testbench in sign-off | every run passes, 40 s in all | 15 of 15 items, 9 runs, 23.2 s; gatesim 18 of 18 on both partition netlists (46 s in lane-8 with the top's placement beside it) | lane-9, sign-off |
-| Testbench at the top, repaired RTL | every run passes, 40 s in all | 24 of 24 items, 10 runs, under sign-off's 40 s note in the CI run on commit 8b965e8 (the clockmux run's rate switches with late lane clocks add about 0.5 s) | bench-9, CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | bench-9, CI |
+| Testbench at the top, repaired RTL | every run passes, 40 s in all | 24 of 24 items, 10 runs, in the CI run on commit c76fa45 (the phase run's jitter part adds about 0.3 s) | bench-10, CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | top 28 of 30, 14 of 20; partition 26 of 30, 17 of 20 | CI on commit c76fa45, lane-14 sign-off |
 | Coverage | 90% of lines and branches | top 97.98% and 98.13% (bench-9); partition 99.1% and 98.5% (bench-4) | bench-9, bench-4 |
 | Partition utilization | 62% | 61.3% with the repair allowance, 54.8% placed, 59% routed | lane-12 |
 | Top outline | 3:2, channels at most 10 um | 544.8 x 363.2 um (1.500), channels 10.0 um | top-1 |
@@ -80,7 +80,7 @@ Each figure names the run that made it, and runs/index.rst names each run's comm
 | Flat timing, routed top with the routed partition | 0 ps | setup −76.5 ps at SS (lane 1's outputs, row E), −42.4 ps at FF (lane 7's converter input); hold −7.7 ps at FF (11 endpoints, a scan link between return registers), −12.0 ps in shift at FF (scan_in[79]), as sign-off read them, once the check refers the port budgets to the top's own registers as sign-off does (before: −88.2 ps setup, −23.3 ps hold on 278 return inputs, runs/top.rst) | top-27, check-flat-timing (commit of 2026-12-26) |
 | core_clk skew and insertion, flat, routed | 100 ps, 595 ps | 638.3 ps insertion at SS in fullrate (an SRAM clock pin, row I), 303.4 ps skew in shift (top-23: 730.4 and 379.3 ps) | top-27, check-clock-tree |
 | lane_clk skew and insertion, flat, routed | 80 ps, 350 ps | skew 18.0 to 35.3 ps; insertion 163.4 to 330.0 ps on lanes 0 to 3, 352.8 ps on lane 4, 419.9 to 527.3 ps on lanes 5 to 7 (row E; top-23: lanes 0 to 4 passed) | top-27, check-clock-tree |
-| Cell count, dmx_lane | 24,000 planned | 22,853 after synthesis (5% under) | lane-13 |
+| Cell count, dmx_lane | 24,000 planned | 22,862 after synthesis (5% under) | lane-14 |
 | Cell count, dmx_top own | 16,000 planned | 43,830 after synthesis (2.7 times) | top-1 |
 | Static IR drop, dmx_top | 2.5% | 4.40% VDD, 10.28% VSS, fed at the specification's 1,000 points | top-8s (scratch) |
 | DRC, routing, LVS, dmx_top | clean | LVS passes (metal traced to the pins); routing: no open or short, 20 M4 spacing violations at abutted SRAMs; drc not run | top-8s (scratch) |
@@ -113,16 +113,16 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top is not signed off. Run top-33, the top with every repair on lane-13's views, has been started from synthesis and has no routed result yet (runs/top.rst, Run top-33). The last routed top, run top-31, is routed with no router violation through its ECO to GDS, and its sign-off failed with 21 checks passed (signoff/pending): setup −15.4 ps at SS on lane 5's return inputs and −26.7 ps at FF on lane 6's converter input, outputs −52.8 ps on lane 6 (row E), hold −7.6 ps at FF on a scan link in lane 5's block buffer, and 4 slew pins up to 348.3 ps. Its gatesim failure (a 0 ps pulse inside the power-up clk_rst_n, judged by the bench) and its IR drop (2.58% and 2.86%, with the M6 pair 2.16 um off the partitions' pin middle) are traced and mended for top-33, and its sdc, exceptions, clocks and constrained checks, which ended in ERROR on a 60-minute audit session, now run with patience 3. Top-29's sign-off (the RTL before the repairs) had 26 checks passed, among them hold in every mode and corner and ir.
-- Review row R: from commit 1c45fe2 the north and east ports are timed against north_clk and east_clk, the clocks generated on the ports, in fullrate and gbd12, and the forwarded clock gates stand beside their pins. Shift mode keeps core_clk's mean, because test_mode holds the gates' test enable at 1 and the timer passes no rising edge through them. The flow's two-corner sessions cannot use the generated clocks (the timer gives them one corner's latency at every corner) and count the ports from core_clk at the pin driving each forwarded port, with 80 ps and 70 ps more on the output delays. Measured on top-32's tree against one-corner sessions, that stand-in is up to 110 ps pessimistic in setup, and at FF it reads hold on cmp_blk −7.2 ps where the generated clock reads +4.8 ps (runs/top.rst). No routed top has been signed off with these constraints. The locked limits give cmp_* and out_* the default port rule, against core_clk's mean, while the specification counts these budgets from the forwarded clocks at the pins; how sign-off judges the two together has not been seen yet.
+- The top is not signed off. Run top-34, the top with every repair on lane-14's views, has no routed result yet (runs/top.rst, Run top-34). The last routed top, run top-31, is routed with no router violation through its ECO to GDS, and its sign-off failed with 21 checks passed (signoff/pending): setup −15.4 ps at SS on lane 5's return inputs and −26.7 ps at FF on lane 6's converter input, outputs −52.8 ps on lane 6 (row E), hold −7.6 ps at FF on a scan link in lane 5's block buffer, and 4 slew pins up to 348.3 ps. Its gatesim failure (a 0 ps pulse inside the power-up clk_rst_n, judged by the bench) and its IR drop (2.58% and 2.86%, with the M6 pair 2.16 um off the partitions' pin middle) are traced and mended for the next routed top, and its sdc, exceptions, clocks and constrained checks, which ended in ERROR on a 60-minute audit session, now run with patience 3. Top-29's sign-off (the RTL before the repairs) had 26 checks passed, among them hold in every mode and corner and ir.
+- Review row R: from commit 1c45fe2 the north and east ports are timed against north_clk and east_clk, the clocks generated on the ports, in fullrate and gbd12, and the forwarded clock gates stand beside their pins. Shift mode keeps core_clk's mean, because test_mode holds the gates' test enable at 1 and the timer passes no rising edge through them. The flow's two-corner sessions cannot use the generated clocks (the timer gives them one corner's latency at every corner) and count the ports from core_clk at the pin driving each forwarded port, with 80 ps and 70 ps more on the output delays. Measured on top-32's tree against one-corner sessions, that stand-in is up to 110 ps pessimistic in setup, and at FF it reads hold on cmp_blk −7.2 ps where the generated clock reads +4.8 ps (runs/top.rst). No routed top has been signed off with these constraints. The locked limits now count cmp_* and out_* against those pins in fullrate and gbd12 and against core_clk's mean in shift, as the constraints do.
 - The testbench's runs stay under sign-off's 40 s note in the CI run on commit 8b965e8, but took 47 s when the machine was loaded by layout runs (bench-8), so the margin is small.
-- Weaknesses found in the repairs and not mended: the forward-gates check accepts any register behind buffers and inverters at a gate's enable (not only forward_enable) and does not check that the gate's clock comes from the core_clk tree; the clockmux run's rate switches with late lane clocks apply no lane clock jitter, so the lock under jitter at a coincident phase is covered only by the slip run's ±20 ps on lane 7; raw_data's partition budget (50% output delay) gives the whole half-cycle path to the partition and leaves the top's wire none (specification, Port budgets); the 450-cycle hold keeps out_valid low for at least 450 core cycles after every core reset; clk_rst_n's 4-cycle minimum for running sources is met with no margin when the new falling-edge synchronizer's first stage goes metastable; a running scan_clk is cleared by its own branch about 10 ns before the ring_clk count can act, which holds only while ring_clk is no faster than 100 MHz; the stale-return test passes with any hold above about 396 cycles.
+- Weaknesses found in the repairs and not mended: the forward-gates check accepts any register behind buffers and inverters at a gate's enable (not only forward_enable) and does not check that the gate's clock comes from the core_clk tree; the clockmux run's rate switches with late lane clocks apply no lane clock jitter, and the lock under jitter at a coincident phase is tested by the phase run for lock events other than rate switches; the elastic buffer's miss limit rises only for jitter whose runs of one sample reach 17 cycles, which no run applies, and a lane that locked on an early sample may be told apart from one on a late sample only by its released latency; raw_data's partition budget (50% output delay) gives the whole half-cycle path to the partition and leaves the top's wire none (specification, Port budgets); the 450-cycle hold keeps out_valid low for at least 450 core cycles after every core reset; clk_rst_n's 4-cycle minimum for running sources is met with no margin when the new falling-edge synchronizer's first stage goes metastable; a running scan_clk is cleared by its own branch about 10 ns before the ring_clk count can act, which holds only while ring_clk is no faster than 100 MHz; the stale-return test passes with any hold above about 396 cycles.
 - Review row E (serious): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Every remaining setup miss of top-27 is one of these paths, and of top-29 all but the return inputs behind the routed repair's hold cells. A probe of the partitions' clock chains on top-28 found room for about three BUFx4 stages less on lane 1's core_clk pin (its launched hold +47.0 ps at FF) and two on lane 0's, which would move their outputs' setup by about as much; it needs a plan for the partitions' scan_clk pins, which hang on the same chain, and a new tree and route (runs/top.rst). On top-27's global route the long nets between repeaters on them that routed on M2 in the band between the partition row and the SRAM field, whose M6 carries lanes 4, 2 and 3's buses, took up to 183 ps each (runs/top.rst). Lane clock insertion on lanes 4 to 7 (352.8 to 527.3 ps against 350 ps) fails for the same distance. Moving the capture point or the output register changes the plan's latency budget.
-- RTL freeze was declared at commit 3930345, after review rows K and L. Seven faults found after it (review rows M to S, five in the RTL and two weak constraints) and four more in their first fixes (row T) were repaired in the RTL, the testbench and the constraints through commit 804a001, which is the RTL now frozen: the elastic buffer's lock point after every lock event, a pause of core_clk that the lanes did not see (the clock mux now drives a restart flag, core_restart, to every partition), the skew shift's history after a change of side, path requests judged on stale returns after a core reset (held for 450 cycles), and a clock mux that cut core_clk pulses short at clk_rst_n and could not leave a source stopped high (each branch is now cleared on its own falling edge, and a stopped source after eight ring_clk cycles of clk_rst_n). Each has a test that failed before its repair (runs/bench.rst, bench-8). The repairs were taken through a new run of both levels, not an ECO of the frozen layout, so no ECO script or patch belongs to them. Review row U, found later (a lane could lock at d = 0 when its lane clock changed rate during the lock count after a rate switch), is repaired in the RTL at commit c2531de, with its test in the clockmux run (bench-9), and taken through lane-13 and top-33. Review row E stays open as a plan item.
+- RTL freeze was declared at commit 3930345, after review rows K and L. Seven faults found after it (review rows M to S, five in the RTL and two weak constraints) and four more in their first fixes (row T) were repaired in the RTL, the testbench and the constraints through commit 804a001, which is the RTL now frozen: the elastic buffer's lock point after every lock event, a pause of core_clk that the lanes did not see (the clock mux now drives a restart flag, core_restart, to every partition), the skew shift's history after a change of side, path requests judged on stale returns after a core reset (held for 450 cycles), and a clock mux that cut core_clk pulses short at clk_rst_n and could not leave a source stopped high (each branch is now cleared on its own falling edge, and a stopped source after eight ring_clk cycles of clk_rst_n). Each has a test that failed before its repair (runs/bench.rst, bench-8). The repairs were taken through a new run of both levels, not an ECO of the frozen layout, so no ECO script or patch belongs to them. Review row U, found later (a lane could lock at d = 0 when its lane clock changed rate during the lock count after a rate switch), was repaired at commit c2531de with its test in the clockmux run (bench-9). Row V (lanes at a coincident phase relocked late or never under lane clock jitter, because the repairs of rows M and U tied the lock to d = 1 in two fixed cycles) replaces both repairs with one rule at commit aeaf51f, with its test in the phase run (bench-10), and is taken through lane-14 and top-34. Review row E stays open as a plan item.
 - Review row I: the falling edge of core_clk still lags its rising edge at SS after the inverter trunk; run top-18 clocks the SRAMs later instead (CTS_MACRO_DELAY): after its tree, 563 of 1,785 violating endpoints were SRAM inputs (top-13: 7,427 of 7,912; placement parasitics, scan enable free).
 - The compensator port registers' clock (review rows H and I): 25 of 4,128 outside the 41.7 ps window at SS in top-29's sign-off (49.2 ps; top-27: 118, 66.3 ps), after the routed repair stage's 139 leaf moves; 23 fall outside at TT and at FF, where top-27 had 2 and 1, so some moves overshoot by about a stage. The routed ECO rounds of branch s10-eco, which routed incrementally, stopped on DRT-1231; the stage routes every net again instead (runs/top.rst).
 - IR drop at the top (review row 12): 1.62% VDD and 1.71% VSS against 2.5% in top-29's sign-off with the M6 pair centred on the partitions' pin middles (commit 902baed) and feed points every 20 um; 2.58% and 2.86% in top-31's, whose taller partition (lane-12) had moved that middle by 2.16 um. The pair is centred again and the power grid stage checks it (commit dbb460a); not yet measured on a routed top.
 - Flat checks of the routed top-29 with lane-9: flat hold passes in all six sessions (+1.6 ps at FF), flat setup fails on review row E (−78.7 ps at SS on lane 1's outputs, −49.3 ps at FF on lane 7's converter input). The earlier flat/sign-off hold difference on the return inputs (top-27: −23.3 ps flat against −7.7 ps) is traced: read flat, the constraints' helper took core_clk's mean arrival, from which the top's port budgets count, over the partitions' registers too (347.1 ps against 364.6 ps at FF), and the check now leaves them out as sign-off does; on top-27 it then reads sign-off's −7.7 ps (runs/top.rst). The flat clock check fails core_clk insertion (660.1 ps against 595 ps) and skew (325.2 ps in shift against 100 ps), both from the SRAMs' deliberate clock delay of review row I, and lane_clk4 to 7 insertion (353.0 to 526.4 ps against 350 ps, row E). The scan shift simulation and the netlist rate-switch check pass on top-29's final netlists.
-- Mutants: two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release (25, the test clock gate's select, and 27, core_reset_n inverted in the enable's next value, which only starts the forwarded clocks during the first core reset); four of the control draw (16 of 20: 93, 99, 106 and 109), all in the status crossing of the ring nodes, where a read still returns a whole snapshot at most one handshake round older or newer and the interface manual bounds a status read as at most 20 ring_clk cycles old (runs/bench.rst, bench-6 to bench-9).
+- Mutants: in the top's draw for the current RTL (CI on commit c76fa45), two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release (25, the test clock gate's select, and 27, core_reset_n inverted in the enable's next value, which only starts the forwarded clocks during the first core reset); six of the control draw (14 of 20, the limit is 70%): 94, 99, 107 and 110 in the status crossing of the ring nodes, where a read still returns a whole snapshot at most one handshake round older or newer and the interface manual bounds a status read as at most 20 ring_clk cycles old, and 90 and 101 in the elastic buffer's new miss count. Mutant 90 lets the miss limit wrap after 31, which takes fourteen reloads by the miss limit in one search, and 101 counts every search cycle instead of the cycles since the last d = 1, which makes a lane under jitter reload sooner and still lock at d = 1. Neither moves a lock off the read point or past the integration notes' bound, so the bench cannot fail them. The partition's own draw left 26 of 30 and 17 of 20 caught in lane-14's sign-off, with two survivors in the same logic (the miss limit's rise, and the clear of seen_two at a load), see runs/lane.rst, Run lane-14.
 - The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The IR feed pattern check (make check-feed-pattern, seen to fail on a copy with a point removed and one with a point moved off its strap) passes at the 20 um pitch on run top-29's final database.
 - The plan's cell figures are off: the partition is 9% under 24,000 because the shift-add gain, not the skew shifter, dominates its size, and the top is 2.7 times the plan's 16,000 because of its 13,969 registers. The locked limits say 48,000 and 32,000 cells, twice the requirements' figures.
