@@ -73,7 +73,7 @@ The buffer is mesochronous. The write pointer advances on every lane_clk rising 
 
 A free-running read pointer is used because the synchronized pointer does not advance by exactly one per cycle near a coincident edge. When a core_clk edge falls close to a lane_clk edge, the first synchronizer stage catches the new pointer on one edge or the next, so single readings of d step to 0 or 2 and back. A rule that demanded eight consecutive advances of one could then never lock a lane whose phase sits near that point, since jitter keeps the lane there. The lock window of {0, 1, 2} accepts a synchronizer sample that is one cycle early or late, and the read schedule does not move with it. A real phase drift walks d out of the window and ends in a slip, and the buffer then clears and searches again.
 
-Each entry also stores the lap bit, bit 2 of the write pointer that wrote it, and a word is good only when that bit equals bit 2 of the read pointer. A reader that stops is told by core_restart. The buffer then slips at that edge (the slip is counted if the lane was locked, and raw_valid is low), and it also loads the pointer at the next edge, because until then the synchronizer still shows the pointer from before the pause. The pause is therefore seen whatever its length, including multiples of eight lane cycles, for which pointers and lap bits agree again. A writer that stops (a lane reset, a stopped lane_clk) leaves entries from the previous lap, which fail this test at the first read after the stop. The test is made at read time on the word itself, so no stale word leaves the buffer with raw_valid high, whatever the synchronized pointer shows in the meantime. Lock needs 16 consecutive cycles of good words with d in the window, and the lane locks in the first of them, from the 16th on, that shows d = 1. In that cycle the read pointer stands one entry behind the synchronized pointer as the synchronizer now samples it, which is the read point, on an early or a late sample at a coincident edge. A search that starts from a stale pointer (a load taken before the synchronizer caught up) or whose writer has moved by one entry shows d = 0 or 2 and never 1. After 17 cycles without d = 1 the pointer is loaded again and the count goes on, so such a lane locks in the next cycle. Jitter at a coincident edge can hold the synchronizer on one sample for as long as half its period, so the limit lies above 16 cycles and rises by one with each such load, up to 31. No period of jitter can then put every load on the last cycle of a run. A lane clock that changes rate or phase during the count (after a rate switch the converter's clocks may follow core_clk late) walks d through both 0 and 2, whereas jitter alone gives two neighbouring values. Both seen since the last load therefore load the pointer again in SEARCH and slip the lane when it is LOCKED. The first edge out of a core reset is handled like the edge after a restart (pointer loaded, no search, raw_valid low), because a pause of core_clk that comes while the reset is held leaves the synchronizer's stale pointer for that edge and its core_restart is lost in the reset.
+Each entry also stores the lap bit, bit 2 of the write pointer that wrote it, and a word is good only when that bit equals bit 2 of the read pointer. A reader that stops is told by core_restart. The buffer then slips at that edge (the slip is counted if the lane was locked, and raw_valid is low), and it also loads the pointer at the next edge, because until then the synchronizer still shows the pointer from before the pause. The pause is therefore seen whatever its length, including multiples of eight lane cycles, for which pointers and lap bits agree again. A writer that stops (a lane reset, a stopped lane_clk) leaves entries from the previous lap, which fail this test at the first read after the stop. The test is made at read time on the word itself, so no stale word leaves the buffer with raw_valid high, whatever the synchronized pointer shows in the meantime. Lock needs 16 consecutive cycles of good words with d in the window, and the lane locks in the first cycle from the 16th on that shows d = 1. In that cycle the read pointer stands one entry behind the synchronized pointer as the synchronizer now samples it, which is the read point, on an early or a late sample at a coincident edge. A search that starts from a stale pointer (a load taken before the synchronizer caught up) or whose writer has moved by one entry shows d = 0 or 2 and, away from a coincident edge, never 1. After 17 cycles without d = 1 the pointer is loaded again and the count goes on, so such a lane locks in the next cycle. Jitter at a coincident edge can hold the synchronizer on one sample for half the jitter's period, so the limit lies above 16 cycles and rises by one with each such load, up to 31. No period of jitter can then put every load on the last cycle of a run. A lane clock that changes rate or phase during the count (after a rate switch the converter's clocks may follow core_clk late) walks d through both 0 and 2, whereas jitter alone gives two neighbouring values. Both seen since the last load therefore load the pointer again in SEARCH and slip the lane when it is LOCKED. The first edge out of a core reset is handled like the edge after a restart (pointer loaded, no search, raw_valid low), because a pause of core_clk that comes while the reset is held leaves the synchronizer's stale pointer for that edge and its core_restart is lost in the reset.
 
 With φ the time from the C1 write to the first core_clk edge that samples the new pointer (0 < φ ≤ 1 cycle), R0 loads the word 2 + φ cycles after the write, and the writer reaches the same entry again 4 cycles after the write. Two or three of the four entries are occupied at any time.
 
