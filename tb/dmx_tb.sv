@@ -298,13 +298,15 @@ module dmx_tb;
   typedef enum int {
     JITTER_RANDOM,
     JITTER_RUNS,
-    JITTER_ALTERNATE
+    JITTER_ALTERNATE,
+    JITTER_LENGTHENING
   } jitter_t;
 
   longint lane_half_fs [LANES];
   longint lane_phase_fs [LANES];
   longint lane_jitter_fs [LANES];
   jitter_t lane_jitter_kind [LANES];
+  longint lane_edge_index [LANES];
   int lane_hold [LANES];
   bit lane_stopped [LANES];
   int lane_restart_cycle [LANES];
@@ -350,10 +352,26 @@ module dmx_tb;
     next_seq[lane] = seq + 1;
   endfunction
 
+  // runs of one sign that lengthen from 2 to 17 edges, early on the even lengths
+  localparam int LENGTHENING_PERIOD = 152;
+
+  function automatic longint lengthening_jitter(longint index, longint amplitude);
+    longint position;
+    position = ((index % LENGTHENING_PERIOD) + LENGTHENING_PERIOD) % LENGTHENING_PERIOD;
+    for (int length = 2; length < 17; length++) begin
+      if (position < length)
+        return (length % 2 == 0) ? -amplitude : amplitude;
+      position -= length;
+    end
+    return amplitude;
+  endfunction
+
   // the periodic patterns follow the edge's place on the lane's grid, so a stopped clock resumes
   // them in step
   function automatic longint jitter_at(int lane, longint index);
     case (lane_jitter_kind[lane])
+      JITTER_LENGTHENING:
+        return lengthening_jitter(index, lane_jitter_fs[lane]);
       JITTER_RUNS:
         return ((index / 16) % 2 == 0) ? -lane_jitter_fs[lane] : lane_jitter_fs[lane];
       JITTER_ALTERNATE:
@@ -392,6 +410,7 @@ module dmx_tb;
         lane_stopped[lane] = 1'b0;
         lane_restart_cycle[lane] = core_cycle;
       end
+      lane_edge_index[lane] = index;
       lane_clk[lane] = 1'b1;
       launch(lane);
       slot = (next_seq[lane] - 1) & LOG_MASK;
@@ -1670,7 +1689,7 @@ module dmx_tb;
   } lock_event_t;
 
   string lock_event_text [4] = '{"lane reset", "core reset", "lane clock restart", "core_clk restart"};
-  string jitter_text [3] = '{"random 8 ps", "runs of 16 at 15 ps", "alternating 15 ps"};
+  string jitter_text [4] = '{"random 8 ps", "runs of 16 at 15 ps", "alternating 15 ps", "runs of 2 to 17 at 15 ps"};
 
   bit edge_watch;
   longint core_rise_fs;
@@ -1688,9 +1707,9 @@ module dmx_tb;
   bit block_armed [LANES];
   int block_first_cycle [LANES];
   int events_pending;
-  int relock_count [4][3];
-  int relock_missed [4][3];
-  int relock_worst [4][3];
+  int relock_count [4][4];
+  int relock_missed [4][4];
+  int relock_worst [4][4];
 
   function automatic void record_offset(int lane, longint offset);
     if (offset < edge_offset_min[lane])
@@ -1827,29 +1846,66 @@ module dmx_tb;
     events_pending--;
   endtask
 
+  // the first edge after the pause is the fifth of the run of 16
+  localparam int LENGTHENING_RESTART = 123;
+  localparam int LENGTHENING_HOLD = 8;
+
+  // the hold is set at a falling edge of core_clk, because the lane's rising edges sit at its
+  // rising edges
+  task automatic lengthening_lane_stop(int lane);
+    do
+      @(negedge north_clk);
+    while ((lane_edge_index[lane] + LENGTHENING_HOLD + 1) % LENGTHENING_PERIOD != LENGTHENING_RESTART);
+    steady[lane] = 1'b0;
+    arm_relock(lane);
+    lane_restart_cycle[lane] = -1;
+    lane_hold[lane] = LENGTHENING_HOLD;
+    slips_expected[lane]++;
+    events_pending--;
+  endtask
+
   // lanes 0, 3 and 6 take random jitter, 1, 4 and 7 runs of 16, 2 and 5 alternating, and even lanes
   // rise after core_clk, odd lanes before it. A relock may land on the other read point of a
   // coincident phase, so steady waits until the drain no longer carries words from before the event.
   task automatic coincident_jitter(string rate_name, real period, int rounds, int core_rounds);
     for (int lock_event = 0; lock_event < 4; lock_event++)
-      for (int kind = 0; kind < 3; kind++) begin
+      for (int kind = 0; kind < 4; kind++) begin
         relock_count[lock_event][kind] = 0;
         relock_missed[lock_event][kind] = 0;
         relock_worst[lock_event][kind] = 0;
       end
 
-    // the lanes move to their phases in a lane reset, which counts as the first
+    // the lanes move to their phases in a lane reset without jitter, so odd lanes lock on an early
+    // sample and even lanes on a late one. The jitter then starts under traffic. A lane locked early
+    // reads its late samples as d = 0, one locked late reads its early samples as d = 2, and neither
+    // may slip.
     set_steady('1, 1'b0);
     for (int lane = 0; lane < LANES; lane++)
       lane_rst_n[lane] = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_jitter_kind[lane] = jitter_t'(lane % 3);
-      lane_jitter_fs[lane] = (lane % 3 == 0) ? 8000 : 15000;
+      lane_jitter_fs[lane] = 0;
       lane_offset_fs[lane] = longint'(random_range(1000, 3000));
       if (lane % 2 == 1)
         lane_offset_fs[lane] = -lane_offset_fs[lane];
       set_lane_offset(lane, period, lane_offset_fs[lane]);
     end
+    #(12.0 * period);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rst_n[lane] = 1'b1;
+      arm_relock(lane);
+    end
+    wait_relock();
+    wait_cycles(DRAIN_LATENCY);
+    set_steady('1, 1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_jitter_fs[lane] = (lane % 3 == 0) ? 8000 : 15000;
+    check_read_point("jitter that starts after a lock at a coincident phase", 60);
+
+    // a lane reset under jitter counts as the first
+    set_steady('1, 1'b0);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_rst_n[lane] = 1'b0;
     #(12.0 * period);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_rst_n[lane] = 1'b1;
@@ -1958,8 +2014,36 @@ module dmx_tb;
         fail($sformatf("lane %0d: lane_clk rises %0.3f to %0.3f ps from core_clk, outside its offset and jitter",
                        lane, real'(edge_offset_min[lane]) / 1000.0, real'(edge_offset_max[lane]) / 1000.0));
     end
+
+    // every lane restarts in the run of 16 and its search loads on that sample. Only the run of 17
+    // reaches the miss limit, which reloads at its last edge and rises to 18, so the lane locks in
+    // the run of 3, well inside the bound. A limit that matched each following run (2, 3, 4 and so
+    // on) would reload at the last edge of each and see no d = 1 until the next run of 17.
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_jitter_kind[lane] = JITTER_LENGTHENING;
+      lane_jitter_fs[lane] = 15000;
+    end
+    events_pending = LANES;
+    for (int lane = 0; lane < LANES; lane++) begin
+      automatic int index = lane;
+      fork
+        lengthening_lane_stop(index);
+      join_none
+    end
+    wait (events_pending == 0);
+    wait_relock();
+    for (int lane = 0; lane < LANES; lane++) begin
+      relock_start_cycle[lane] = lane_restart_cycle[lane];
+      judge_relock(lane, LOCK_LANE_RESTART);
+    end
+    wait_cycles(DRAIN_LATENCY);
+    set_steady('1, 1'b1);
+    check_read_point("a lane clock restart in runs of 2 to 17", 40);
+
     for (int lock_event = 0; lock_event < 4; lock_event++)
-      for (int kind = 0; kind < 3; kind++)
+      for (int kind = 0; kind < 4; kind++) begin
+        if (relock_count[lock_event][kind] + relock_missed[lock_event][kind] == 0)
+          continue;
         if (lock_event == LOCK_CORE_RESET)
           $display("%s %s, %s jitter: %0d relocks, %0d missed, first valid block from edge %0d at worst",
                    rate_name, lock_event_text[lock_event], jitter_text[kind], relock_count[lock_event][kind],
@@ -1968,6 +2052,7 @@ module dmx_tb;
           $display("%s %s, %s jitter: %0d relocks, %0d missed, raw_valid first high at edge %0d at worst",
                    rate_name, lock_event_text[lock_event], jitter_text[kind], relock_count[lock_event][kind],
                    relock_missed[lock_event][kind], relock_worst[lock_event][kind]);
+      end
     for (int lane = 0; lane < LANES; lane++)
       check_lane_status(lane, 1'b1, 1'b0, 1'b1);
   endtask
