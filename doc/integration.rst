@@ -177,7 +177,7 @@ A lane is LOCKED at the edge that ends the first cycle with d = 1 from its 16th 
    * - any of these, with lane_clkN's edges inside the pointer synchronizer's sampling window of core_clk
      - at most 57
 
-After a lane reset the write pointer first advances at the third lane_clk edge after the release, or the fourth if the lane's reset synchronizer misses the first. The pointer synchronizer's first stage samples the advance at the next core_clk edge, or one edge later for a late sample, and its second stage shows it one edge after that. That edge loads the read pointer one entry behind, so the search sees d = 1 and locks after its 16 good cycles. If the advance reaches the synchronizer one cycle after the core side has left the lane reset, the search starts at d = 0 and keeps it, and after 17 cycles without d = 1 the pointer is loaded again and the lane locks one cycle later, two edges later than otherwise. After a pause of lane_clkN the count runs in the same way from the advance at its first rising edge. After a core reset the first edge out of reset loads the read pointer, and the search starts in the next cycle. After a pause of core_clk every lane slips at the first edge and loads the pointer at the second. That load can still take the synchronizer's sample from before the pause, and the search then locks two edges later in the same way. The upper figures include one missed reset synchronizer edge or one late pointer sample. Where the lane clock's edges fall inside the pointer synchronizer's sampling window of core_clk, jitter holds the synchronizer on an early or a late sample for stretches, and during the other sample d reads 0 or 2. The lane then locks at the first d = 1 after its 16 good cycles, and a search that started on a stale sample is replaced within 17 cycles, by the miss limit or by the first distance outside the window. For jitter whose stretches of one sample last at most 16 cycles, raw_valid therefore rises by edge 57 after any of these events (24 + 17 + 16). A lane clock that changes rate or phase during the count (after a rate switch, the converter's clocks may follow core_clk late) walks d through both 0 and 2, and the search then starts again from a new load.
+After a lane reset the write pointer first advances at the third lane_clk edge after the release, or the fourth if the lane's reset synchronizer misses the first. The pointer synchronizer's first stage samples the advance at the next core_clk edge, or one edge later for a late sample, and its second stage shows it one edge after that. That edge loads the read pointer one entry behind, so the search sees d = 1 and locks after its 16 good cycles. If the advance reaches the synchronizer one cycle after the core side has left the lane reset, the search starts at d = 0 and keeps it, and after 17 cycles without d = 1 the pointer is loaded again and the lane locks one cycle later, two edges later than otherwise. After a pause of lane_clkN the count runs in the same way from the advance at its first rising edge. After a core reset the first edge out of reset loads the read pointer, and the search starts in the next cycle. After a pause of core_clk every lane slips at the first edge and loads the pointer at the second. That load can still take the synchronizer's sample from before the pause, and the search then locks two edges later in the same way. The upper figures include one missed reset synchronizer edge or one late pointer sample. Where the lane clock's edges fall inside the pointer synchronizer's sampling window of core_clk, jitter holds the synchronizer on an early or a late sample for stretches, and during the other sample d reads 0 or 2. The lane then locks at the first d = 1 after its 16 good cycles, and a search that started on a stale sample is replaced within 17 cycles, by the miss limit or by the first distance outside the window. For jitter whose stretches of one sample last at most 16 cycles, raw_valid therefore rises by edge 57 after any of these events (24 + 17 + 16). A stretch of 17 cycles or more on the other sample reloads the pointer at the miss limit, and the lane locks at the next d = 1 after it. A lane clock that changes rate or phase during the count (after a rate switch, the converter's clocks may follow core_clk late) walks d through both 0 and 2, and the search then starts again from a new load.
 
 Programming
 -----------

@@ -380,3 +380,6 @@ On the elastic buffer before the change (commit aeaf51f's parent), seeds 1 and 2
      - 21, 21
 
 After a core reset the first valid block began at edge 66 in every case, the second block after the reset, and an instrumented scratch copy of the bench read the relock itself at edges 20 to 35. The same copy measured the relock table without jitter at the eight phases (256 events of each kind over seeds 1 to 4): lane reset 21 to 23 (244 of 256 through the miss limit's reload), core reset 20, lane clock restart 19, core_clk restart 19 to 21 (96 through the reload). The phase run grows from 23,477 to 29,220 core cycles, about 0.3 s of wall time. Sign-off's bench check notes that the runs together take more than its 40 s, which slows gatesim and mutants; that was so before this change.
+
+Lane-14's mutant check left two survivors in the new lock logic, and the phase run's jitter part gained a test for each. The clear of seen_two at a load turned into a set refuses d = 0 after every load, so a lane that locked on an early sample slips at its first late one, which the specification rules out. The lanes now first lock at their coincident phases with the jitter off (odd lanes on an early sample, even lanes on a late one), and the jitter then starts under steady traffic with the read point checked. The miss limit's rise with bit 4 stuck at 0 drops the limit to 2 after the first reload by the miss limit, and only a stretch of 17 samples reaches that limit at all. Each lane clock is now also restarted in jitter whose runs lengthen from 2 to 17 edges: the run of 17 reloads the pointer and, with the limit at 18, the lane locks in the run of 3, while a limit that matched each following run would reload at the end of every one. On patched copies of the buffer, seeds 1 to 3 fail on each mutant (the first with every odd lane's out_valid low in steady traffic, the second with raw_valid first high at edge 168 after the restart, against 57). On the design, the phase run passes at seeds 1 to 6, with the restart's relock at edge 35 at worst, and the other nine runs pass at seed 1. The phase run grows by about 750 to 1,050 core cycles.
+
