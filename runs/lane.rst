@@ -477,4 +477,4 @@ Its hand-off LEF is byte-identical to lane-13's, so the top's floorplan and pin 
      - 3,669 um²
      - 3,669 um²
 
-The mutant check drew its mutants anew for the changed RTL. Two of the three survivors of the control draw are in the new lock logic: the miss limit's rise with bit 4 stuck at 0, which drops the limit to 2 after the first reload by the miss limit instead of raising it to 18, and the clear of seen_two at a load turned into a set, which makes a search that loaded on an early sample reload at its first late one. The bench's runs do not tell either from the design. Coverage misses the saturation of the miss limit at 31, which no run reaches.
+The mutant check drew its mutants anew for the changed RTL. Two of the three survivors of the control draw are in the new lock logic: the miss limit's rise with bit 4 stuck at 0, which drops the limit to 2 after the first reload by the miss limit instead of raising it to 18, and the clear of seen_two at a load turned into a set, which makes a search that loaded on an early sample reload at its first late one. The bench's runs did not tell either from the design. The phase run now tests both (bench-10), and the mutant check alone on the changed bench (commit 665066e) caught both: 26 of 30 and 19 of 20, with survivors 6, 13, 23, 29 and 94 outside the elastic buffer. Coverage misses the saturation of the miss limit at 31, which no run reaches.
