@@ -123,6 +123,6 @@ Each item below is also a row of signoff/pending, a row of the review table or a
 - The compensator port registers' clock (review rows H and I): 25 of 4,128 outside the 41.7 ps window at SS in top-29's sign-off (49.2 ps; top-27: 118, 66.3 ps), after the routed repair stage's 139 leaf moves; 23 fall outside at TT and at FF, where top-27 had 2 and 1, so some moves overshoot by about a stage. The routed ECO rounds of branch s10-eco, which routed incrementally, stopped on DRT-1231; the stage routes every net again instead (runs/top.rst).
 - IR drop at the top (review row 12): 1.62% VDD and 1.71% VSS against 2.5% in top-29's sign-off with the M6 pair centred on the partitions' pin middles (commit 902baed) and feed points every 20 um; 2.58% and 2.86% in top-31's, whose taller partition (lane-12) had moved that middle by 2.16 um. The pair is centred again and the power grid stage checks it (commit dbb460a); not yet measured on a routed top.
 - Flat checks of the routed top-29 with lane-9: flat hold passes in all six sessions (+1.6 ps at FF), flat setup fails on review row E (−78.7 ps at SS on lane 1's outputs, −49.3 ps at FF on lane 7's converter input). The earlier flat/sign-off hold difference on the return inputs (top-27: −23.3 ps flat against −7.7 ps) is traced: read flat, the constraints' helper took core_clk's mean arrival, from which the top's port budgets count, over the partitions' registers too (347.1 ps against 364.6 ps at FF), and the check now leaves them out as sign-off does; on top-27 it then reads sign-off's −7.7 ps (runs/top.rst). The flat clock check fails core_clk insertion (660.1 ps against 595 ps) and skew (325.2 ps in shift against 100 ps), both from the SRAMs' deliberate clock delay of review row I, and lane_clk4 to 7 insertion (353.0 to 526.4 ps against 350 ps, row E). The scan shift simulation and the netlist rate-switch check pass on top-29's final netlists.
-- Mutants: in the top's draw for the current RTL (CI on commit c76fa45), two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release (25, the test clock gate's select, and 27, core_reset_n inverted in the enable's next value, which only starts the forwarded clocks during the first core reset); six of the control draw (14 of 20, the limit is 70%): 94, 99, 107 and 110 in the status crossing of the ring nodes, where a read still returns a whole snapshot at most one handshake round older or newer and the interface manual bounds a status read as at most 20 ring_clk cycles old, and 90 and 101 in the elastic buffer's new miss count. Mutant 90 lets the miss limit wrap after 31, which takes fourteen reloads by the miss limit in one search, and 101 counts every search cycle instead of the cycles since the last d = 1, which makes a lane under jitter reload sooner and still lock at d = 1. Neither moves a lock off the read point or past the integration notes' bound, so the bench cannot fail them. The partition's own draw left 26 of 30 and 17 of 20 caught in lane-14's sign-off, with two survivors in the same logic (the miss limit's rise, and the clear of seen_two at a load). The phase run now tests both (bench-10), and a run of the mutant check alone on the changed bench caught 26 of 30 and 19 of 20, the survivors being in the status crossing, the ring reset synchronizer and one gain operand bit as before.
+- Mutants: in the top's draw for the current RTL (CI on commit c76fa45), two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release (25, the test clock gate's select, and 27, core_reset_n inverted in the enable's next value, which only starts the forwarded clocks during the first core reset); six of the control draw (14 of 20, the limit is 70%): 94, 99, 107 and 110 in the status crossing of the ring nodes, where a read still returns a whole snapshot at most one handshake round older or newer and the interface manual bounds a status read as at most 20 ring_clk cycles old, and 90 and 101 in the elastic buffer's new miss count. Mutant 90 lets the miss limit wrap after 31, which takes fourteen reloads by the miss limit in one search, and 101 counts every search cycle instead of the cycles since the last d = 1, which makes a lane under jitter reload sooner and still lock at d = 1. Neither moves a lock off the read point or past the integration notes' bound, so the bench cannot fail them. The partition's own draw left 26 of 30 and 17 of 20 caught in lane-14's sign-off, with two survivors in the same logic (the miss limit's rise, and the clear of seen_two at a load). The phase run now tests both (bench-10), and a run of the mutant check alone on the changed bench caught 26 of 30 and 19 of 20, the survivors being in the status crossing, the ring reset synchronizer and one gain operand bit.
 - The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The IR feed pattern check (make check-feed-pattern, seen to fail on a copy with a point removed and one with a point moved off its strap) passes at the 20 um pitch on run top-29's final database.
 - The plan's cell figures are off: the partition is 9% under 24,000 because the shift-add gain, not the skew shifter, dominates its size, and the top is 2.7 times the plan's 16,000 because of its 13,969 registers. The locked limits say 48,000 and 32,000 cells, twice the requirements' figures.
