@@ -478,3 +478,17 @@ Its hand-off LEF is byte-identical to lane-13's, so the top's floorplan and pin 
      - 3,669 um²
 
 The mutant check drew its mutants anew for the changed RTL. Two of the three survivors of the control draw are in the new lock logic: the miss limit's rise with bit 4 stuck at 0, which drops the limit to 2 after the first reload by the miss limit instead of raising it to 18, and the clear of seen_two at a load turned into a set, which makes a search that loaded on an early sample reload at its first late one. The bench's runs did not tell either from the design. The phase run now tests both (bench-10), and the mutant check alone on the changed bench (commit 665066e) caught both: 26 of 30 and 19 of 20, with survivors 6, 13, 23, 29 and 94 outside the elastic buffer. Coverage misses the saturation of the miss limit at 31, which no run reaches.
+
+Lane-14 rebuilt
+---------------
+
+This session's machine started with an empty build folder. The partition was built again from commit 16460e8 (lane-14's RTL and flow) on the same thread counts, from synthesis at 18:50 to its views at 20:05. Every figure came out as lane-14's: 22,862 cells after synthesis, fullrate setup +13.7 ps at SS and +3.1 ps at FF, hold +8.0 ps at FF in the flow's final report. The top's placement on these views gave exactly run top-34's cell count and area (runs/top.rst).
+
+The whole sign-off (commit 16460e8's configuration, eight jobs, 47 minutes with the top's placement and tree beside it, --record) passed, and its 16 recorded figures left runs/signoff.csv unchanged::
+
+    setup_slack_ns=0.003138 hold_slack_ns=0.007282 power_mw=21.754 cell_area_um2=3669 wire_length_um=1.5231e+05
+    drop/VDD | 0.26957 % (at most 0.5), drop/VSS | 0.20029 %
+    mutants  | 26 of 30 caught, 19 of 20 in control logic
+    SIGNOFF PASS dmx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The same five mutants survived as in the mutant check alone on the changed bench in lane-14's record: 6, 29 and 94 in the status crossing of the ring node, 13 in the ring reset synchronizer and 23 in a gain operand bit. The bench's simulations took 63 s in all against the requirements' 40 s, with the top's placement running beside them.
