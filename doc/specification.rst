@@ -723,7 +723,7 @@ The specification and a reference model come before the RTL. The top-level testb
      - each lane's clock phase swept against core_clk in eighths of a cycle, with jitter near coincident edges, and at each phase a lane reset, a lane clock restart, a core reset at its minimum length, clk_rst_n alone (pauses of 8, 9 and 15 core cycles), and a core reset released 95 ps before the last core_clk edge ahead of a clk_rst_n. Then every lane 1 to 3 ps from core_clk's edges, locked with no jitter on an early (odd lanes) or a late sample (even lanes) before the jitter starts, under random jitter of 8 ps, runs of 16 edges 15 ps early and 16 late, or alternating edges 15 ps early and late, with the same lock events at random points, in fullrate and gbd12, and a lane clock restart under runs that lengthen from 2 to 17 edges
      - data, lock at every phase, after each lock event a released latency of 9 to 10 cycles (the read point), latency by the counting rule. Under jitter, the lane edges' offset from core_clk's on both sides, no slip when a lane locked on one sample meets the other, every lane's relock edge against the integration notes' bound, and its read point
    * - corrections
-     - skew shift over its range on both sides, offsets, every gain op
+     - skew shift over its range on both sides, offsets, random gains, then on both rails op 1 and op 2 with every a against b = 0 and every b against a = 0
      - bypass words against the model, saturation, history validity
    * - release
      - entering and leaving RELEASE from BLOCK and BYPASS
@@ -732,8 +732,8 @@ The specification and a reference model come before the RTL. The top-level testb
      - D changed in each path state, D off by one, D off by 64
      - hold while on BYPASS, the D + 16 wait, refusal and flag for a D off by one, one block skipped or repeated for a D off by 64
    * - resets
-     - each reset alone in mid-traffic and all together, at the specified minimum length, from a random state, in each cycle of a transfer between clocks, and clk_rst_n alone for pauses of 8, 16 and 24 core cycles
-     - an access in the first cycle after each reset ends, register read-back, output stream, no transfer accepted in reset, one slip of every lane at each clk_rst_n
+     - each reset alone in mid-traffic and all together, at the specified minimum length, from a random state, in each cycle of a transfer between clocks, and clk_rst_n alone for pauses of 8, 16 and 24 core cycles. A ring reset between ring_clk edges two cycles after the host port accepted a write to lane 2, and a ring reset of 40 cycles with a LANE_STATUS read of lane 0 waiting and lane 0's reset asserted inside it
+     - an access in the first cycle after each reset ends, register read-back, output stream, no transfer accepted in reset, one slip of every lane at each clk_rst_n. The write met by the ring reset never reaches lane 2's output, and the status read returns the reset value or a snapshot no older than 20 ring_clk cycles
    * - slip
      - one lane held in reset under traffic, a stopped lane_clk, a phase drift
      - outputs of that lane invalid, no stale word valid, other lanes untouched, relock

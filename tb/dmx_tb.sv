@@ -1186,10 +1186,18 @@ module dmx_tb;
     end
   end
 
+  // set by a test whose ring reset is known to meet the frame in flight before it reaches its
+  // node, so that the frame's write is taken as never made
+  bit ring_frame_lost;
+
   always @(negedge ring_rst_n) begin
     ring_reset_low_edges = 0;
     if (ring_outstanding)
       note($sformatf("ring reset drops request %0d", ring_current.tag));
+    if (ring_outstanding && ring_frame_lost && ring_current.write && ring_current.node < TOP_NODE
+        && ring_current.address <= REG_GAIN_Q && !ring_expect_error)
+      config_state[ring_current.node][config_count[ring_current.node] - 1] = ring_prior_config;
+    ring_frame_lost = 1'b0;
     ring_outstanding = 1'b0;
     registers.reset();
     ring_reset_effects();
@@ -2158,6 +2166,36 @@ module dmx_tb;
       ring_expect(lane, REG_GAIN_Q, {8'h00, 2'd2, 3'd0, 3'd7}, 16'hFFFF, "GAIN_Q");
     end
     change_skew_sides();
+    gain_table();
+  endtask
+
+  // Every a with b = 0 and every b with a = 0, for op 1 and op 2, on both rails of some lane.
+  // The low bits of one term reach the rounding point only against a second term shifted by
+  // zero, and random gains seldom draw one, so a fault in a low bit of either term would pass.
+  task automatic gain_table();
+    logic [15:0] gains [32];
+    int count;
+    count = 0;
+    for (int shift = 0; shift < 8; shift++)
+      for (int op = 1; op <= 2; op++) begin
+        gains[count] = {8'h00, 2'(op), 3'd0, 3'(shift)};
+        count++;
+        if (shift > 0) begin
+          gains[count] = {8'h00, 2'(op), 3'(shift), 3'd0};
+          count++;
+        end
+      end
+    gains[30] = {8'h00, 2'd0, 3'd5, 3'd2};
+    gains[31] = {8'h00, 2'd3, 3'd7, 3'd4};
+    for (int lane = 0; lane < LANES; lane++)
+      void'(ring_post(1'b1, lane, REG_OFFSET, 16'h0000));
+    for (int round = 0; round < 4; round++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(ring_post(1'b1, lane, REG_GAIN_I, gains[8 * round + lane]));
+        void'(ring_post(1'b1, lane, REG_GAIN_Q, gains[(8 * round + lane + 16) % 32]));
+      end
+    ring_wait(ring_next_tag);
+    #300;
   endtask
 
   // A word is taken as computed with a setting under which its undelayed rail matches a
@@ -2623,6 +2661,62 @@ module dmx_tb;
       ring_expect(6, REG_OFFSET, 16'h0000, 16'hFFFF, "OFFSET after ring reset");
       ring_expect(TOP_NODE, REG_DELAY + 6, 16'(DELAY_MIN), 16'hFFFF, "DELAY after ring reset");
     end
+    ring_reset_meets_frame();
+    ring_reset_status_read();
+  endtask
+
+  // A ring reset that falls between ring_clk edges two cycles after the host port accepted a
+  // write to lane 2. Every node's ring output is low from the first edge of the reset, which
+  // comes before the frame has passed lanes 0 and 1, so the frame is lost and its gain never
+  // reaches lane 2's output.
+  task automatic ring_reset_meets_frame();
+    ring_write(TOP_NODE, REG_PATH + 2, 16'(PATH_RELEASE));
+    wait_requests(4000);
+    #300;
+    set_steady('1, 1'b1);
+    void'(ring_post(1'b1, 2, REG_GAIN_Q, 16'h0003));
+    do begin
+      @(negedge ring_clk);
+      #0.1;
+    end while (!ring_outstanding);
+    repeat (2) @(negedge ring_clk);
+    set_steady('1, 1'b0);
+    ring_frame_lost = 1'b1;
+    ring_rst_n = 1'b0;
+    #(8.0 * ring_period);
+    ring_rst_n = 1'b1;
+    wait_requests(4000);
+    #300;
+    set_steady('1, 1'b1);
+    ring_expect(2, REG_GAIN_Q, 16'h0004, 16'hFFFF, "GAIN_Q of lane 2 after a ring reset that met its write");
+  endtask
+
+  // A LANE_STATUS read queued during a ring reset of 40 cycles, in which lane 0 enters its own
+  // reset. It reaches lane 0 in the first cycles after the release, and must return either the
+  // reset value or a snapshot taken while the lane reset was active, never one from before the
+  // ring reset, which is older than the 20 ring_clk cycles that a snapshot may be.
+  task automatic ring_reset_status_read();
+    logic [15:0] status;
+    int tag;
+    ring_wait(ring_next_tag);
+    set_steady('1, 1'b0);
+    ring_rst_n = 1'b0;
+    #(10.0 * ring_period);
+    lane_rst_n[0] = 1'b0;
+    tag = ring_post(1'b0, 0, REG_LANE_STATUS, 16'h0000, 1'b0);
+    #(30.0 * ring_period);
+    ring_rst_n = 1'b1;
+    ring_wait(tag);
+    status = ring_result_data;
+    if (ring_result_error)
+      fail("LANE_STATUS read of lane 0 after the ring reset answered an error");
+    else if (status != 16'h0000 && status[2:0] != 3'b110)
+      fail($sformatf("LANE_STATUS of lane 0 read %04h just after a ring reset of 40 cycles, in its lane reset; expected 0000 or a snapshot with bit 1 set and LOCKED clear", status));
+    lane_rst_n[0] = 1'b1;
+    wait_requests(4000);
+    #400;
+    set_steady('1, 1'b1);
+    check_lane_status(0, 1'b1, 1'b0, 1'b0);
   endtask
 
   task automatic run_slip();
