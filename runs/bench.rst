@@ -353,7 +353,7 @@ The function checks in the CI run on commit 8b965e8 (clean clone, empty HOME, th
 The survivors are 25 (the test clock gate's select), 27 (core_reset_n inverted in forward_enable's next value, which only starts the forwarded clocks during the first core reset, where the interface leaves them undefined) and 93, 99, 106 and 109 (the status crossing's handshake), for the reasons given above. Gatesim runs only in the whole sign-off of each level and has not been run on these changes.
 
 Bench-10: lock at a coincident phase under lane clock jitter
------------------------------------------------------------
+------------------------------------------------------------
 
 Review row V: with d = 1 required in the first and the 16th cycle of a lock search, a lane whose clock edges fall next to core_clk's relocked late or never under jitter. The phase run now ends with every lane clock 1 to 3 ps after (even lanes) or before (odd lanes) core_clk's rising edges, under random jitter of 8 ps (lanes 0, 3 and 6), runs of 16 edges 15 ps early and 16 edges 15 ps late (lanes 1, 4 and 7), or alternating edges 15 ps early and late (lanes 2 and 5). In fullrate it applies four rounds of lane resets, lane clock stops of 6 to 12 cycles and clk_rst_n pulses at their minimum lengths, and two core resets, each at a random point of the runs pattern's 32-edge period, and gbd12 follows a rate switch with one round of each. After each event the relock edge is taken from out_valid on the released path (after a core reset, from the first valid drained block), counted as the integration notes count it and held to their bound of 57, and every lane's read point is checked. Each lane edge is paired with the nearest core_clk edge, so a run whose lanes are not at the coincidence, or whose jitter never crosses it, fails.
 
@@ -383,3 +383,16 @@ After a core reset the first valid block began at edge 66 in every case, the sec
 
 Lane-14's mutant check left two survivors in the new lock logic, and the phase run's jitter part gained a test for each. The clear of seen_two at a load turned into a set refuses d = 0 after every load, so a lane that locked on an early sample slips at its first late one, which the specification rules out. The lanes now first lock at their coincident phases with the jitter off (odd lanes on an early sample, even lanes on a late one), and the jitter then starts under steady traffic with the read point checked. The miss limit's rise with bit 4 stuck at 0 drops the limit to 2 after the first reload by the miss limit, and only a stretch of 17 samples reaches that limit at all. Each lane clock is now also restarted in jitter whose runs lengthen from 2 to 17 edges: the run of 17 reloads the pointer and, with the limit at 18, the lane locks in the run of 3, while a limit that matched each following run would reload at the end of every one. On patched copies of the buffer, seeds 1 to 3 fail on each mutant (the first with every odd lane's out_valid low in steady traffic, the second with raw_valid first high at edge 168 after the restart, against 57). On the design, the phase run passes at seeds 1 to 6, with the restart's relock at edge 35 at worst, and the other nine runs pass at seed 1. The phase run grows by about 750 to 1,050 core cycles.
 
+
+Bench-11: survivors of the partition's mutant check
+---------------------------------------------------
+
+Lane-14's sign-off left five survivors in the partition's draw. Two are now caught and three are not (commit dc92851).
+
+Survivor 23 sticks operand bit 0 of one sample's shifted term a at 0. The gain is y = sat8(floor((p + 8)/16)) with p = x·2^a ± x·2^b (interface manual, Time-domain bypass, Gain), and the missing 2^a·x[0] moves y only with a = 1, b = 0 and op 1 or op 2, for x at one residue modulo 16. The random GAIN_I and GAIN_Q values of the corrections run never drew that setting on that sample. The run now also steps each rail of every lane through op 1 and op 2 with every a against b = 0 and every b against a = 0, and one setting each of op 0 and op 3, in four rounds of 72 ring writes. On a hand-made copy of the mutant the old bench passes and the new one fails ("lane 2 cycle 19776: no path explains the output").
+
+Survivor 6 sets the status crossing's dst_valid during a ring reset, so LANE_STATUS shows the copy from before the reset for a few cycles after it. The resets run now holds ring_rst_n low for 40 cycles with lane 0's reset asserted inside it and a LANE_STATUS read of lane 0 waiting, and the read must return the reset value or a copy with the lane reset shown and LOCKED clear (interface manual, Configuration crossing: a snapshot at most 20 ring_clk cycles old). The mutant fails it ("LANE_STATUS of lane 0 read 0005").
+
+Survivor 13 removes only the asynchronous clear of the ring reset synchronizer's second stage, so the partition's ring logic takes its reset one ring_clk edge late while the release is unchanged. That breaks the interface manual's rule that valid outputs are low from the first edge with the pin low, but only at the partition's own ring_out_valid, which the top's bench does not see: the top node and the master drop every flit at that first edge. A new test in the resets run (a ring reset between ring_clk edges two cycles after the host port accepted a write to lane 2, and the write never reaches lane 2's output) catches a stronger hand-made copy that holds the second stage through the whole reset, not the drawn mutant. Survivors 29 (capture without the acknowledge term) and 94 (the data load's condition inverted) change no behaviour at the ports that the documents define while core_clk runs: 29 reloads the same stable word, and 94 copies the held word on every other edge, always a whole word and never older than the design's. Catching 13 needs a bench of the partition alone, which the plan does not have (the partition is tested where it stands in the top).
+
+The mutant check of the partition alone on the new bench (own output folder, four jobs, no --record) passed with 28 of 30 caught and 19 of 20 in control logic (lane-14's sign-off: 26 of 30, 19 of 20 on the bench of bench-10), the survivors 13, 29 and 94. The top's bench check alone passed 24 of 24 items, with the runs taking 73 s in all beside the top's global route and a partition sign-off (the workload run alone 44 s). The additions cost about 0.8 s in the corrections run and 0.7 s in the resets run. Coverage and gatesim were not run on this bench outside the sign-off runs listed in runs/lane.rst.

@@ -190,7 +190,7 @@ Every run below was made on this machine from the commit that its record names, 
      - 3,669
    * - lane-14
      - dmx_lane, the lock at the first d = 1 after the count (review row V, commit aeaf51f), scan input buffers derated in the shift hold repair (commit 89164ea)
-     - sign-off, SIGNOFF PASS (26 passed)
+     - sign-off, SIGNOFF PASS (26 passed); rebuilt from an empty build folder at commit 16460e8 with the same figures, signed off again
      - +3.1 (FF)
      - 0
      - −
@@ -520,5 +520,35 @@ Every run below was made on this machine from the commit that its record names, 
      - −
      - −
      - 11,547 (placed)
+   * - top-33
+     - dmx_top, both rounds of repairs with the forwarded clock gates fenced at their pins (commit 6be4c6b), lane-13's views
+     - global route with 3 units of overflow (the last M6 pair at the north edge); its repair rounds stopped (GRT-0116, then a stalled repair_design); not routed
+     - −378.9 at global route before repair
+     - −136,336
+     - −
+     - −33.9 at global route
+     - 3
+     - −
+     - −
+   * - top-34
+     - dmx_top, review row V on lane-14's views, every M6 pair 4.25 um under the north edge (commit 69ed9ed)
+     - global route running when the machine was stopped; build folder lost
+     - −214.6 after the tree (row E)
+     - −193,594
+     - −
+     - +3.1 before the shift-mode hold repair
+     - −
+     - −
+     - 11,660 (placed)
+   * - top-35
+     - dmx_top, top-34 built again from an empty build folder (commit 16460e8), lane-14's views rebuilt
+     - global route with no overflow; repair rounds and detailed route running at this record
+     - −214.6 after the tree, −180.5 at global route before repair (an SRAM write-data input)
+     - −108,556 at global route
+     - −
+     - −16.4 at global route
+     - 0
+     - −
+     - 11,660 (placed)
 
 Records: lane.rst (the partition from first placement to the routed layout), top.rst (the top's placements, clock trees and first global route), bench.rst (the testbench and the sign-off function checks).

@@ -482,9 +482,9 @@ The mutant check drew its mutants anew for the changed RTL. Two of the three sur
 Lane-14 rebuilt
 ---------------
 
-This session's machine started with an empty build folder. The partition was built again from commit 16460e8 (lane-14's RTL and flow) on the same thread counts, from synthesis at 18:50 to its views at 20:05. Every figure came out as lane-14's: 22,862 cells after synthesis, fullrate setup +13.7 ps at SS and +3.1 ps at FF, hold +8.0 ps at FF in the flow's final report. The top's placement on these views gave exactly run top-34's cell count and area (runs/top.rst).
+This session's machine started with an empty build folder. The partition was built again from commit 16460e8 (lane-14's RTL and flow) on the same thread counts, from synthesis at 18:46 to its views at 19:43. Every figure came out as lane-14's: 22,862 cells after synthesis, fullrate setup +13.7 ps at SS and +3.1 ps at FF, hold +8.0 ps at FF in the flow's final report. The top's placement on these views gave exactly run top-34's cell count and area (runs/top.rst).
 
-The whole sign-off (commit 16460e8's configuration, eight jobs, 47 minutes with the top's placement and tree beside it, --record) passed, and its 16 recorded figures left runs/signoff.csv unchanged::
+The whole sign-off (commit 16460e8's configuration, eight jobs, 39 minutes with the top's placement and tree beside it, --record) passed, and its 16 recorded figures left runs/signoff.csv unchanged::
 
     setup_slack_ns=0.003138 hold_slack_ns=0.007282 power_mw=21.754 cell_area_um2=3669 wire_length_um=1.5231e+05
     drop/VDD | 0.26957 % (at most 0.5), drop/VSS | 0.20029 %
@@ -492,3 +492,9 @@ The whole sign-off (commit 16460e8's configuration, eight jobs, 47 minutes with 
     SIGNOFF PASS dmx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 The same five mutants survived as in the mutant check alone on the changed bench in lane-14's record: 6, 29 and 94 in the status crossing of the ring node, 13 in the ring reset synchronizer and 23 in a gain operand bit. The bench's simulations took 63 s in all against the requirements' 40 s, with the top's placement running beside them.
+
+The bench of bench-11 (runs/bench.rst) was merged at commit f7d12c6, and the whole sign-off ran again on the same layout (commit f7d12c6's configuration, six jobs, 48 minutes with the top's global route beside it, --record). It passed with the same recorded figures, and the mutant check now catches survivors 6 and 23::
+
+    mutants  | 28 of 30 caught, 19 of 20 in control logic (survivors 13, 29 and 94)
+    coverage | 99.183 % of lines, 98.013 % of branches
+    SIGNOFF PASS dmx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
