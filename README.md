@@ -4,7 +4,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off; the top is not.** After the RTL freeze, faults in the RTL and constraints weaker than the documents were found (review rows M to V). Each is repaired with a test that failed before its fix (runs/bench.rst, bench-8 to bench-10). The partition with every repair, run lane-14, is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+3.1 ps setup at FF, +7.3 ps hold, 21.75 mW, IR drop 0.270%). It was rebuilt from an empty build folder at commit 16460e8 with the same figures and signed off again there, and once more at commit f7d12c6 on the bench with the new survivor tests (bench-11), SIGNOFF PASS with 26 checks. The top with every repair has no routed result yet. Run top-34 (lane-14's views, every M6 pair 4.25 um under the core's north edge) was lost with its machine during its global route. Run top-35 is the same top built again from synthesis: its placement and tree came out exactly as top-34's (−214.6 ps at SS and −197.8 ps at FF after the tree, on placement parasitics, row E), and its global route left no overflow, where top-33's had 3 units, with −180.5 ps at SS and −15.0 ps at FF before repair. Its three repair rounds at global route cut TNS at SS from −108,556 to −15,304 ps and mended hold, but ended at −176.4 ps at SS and −175.9 ps at FF (−15.0 ps at FF before them), and its detailed route was not run (runs/top.rst, Run top-35). The last routed top, run top-31 (lane-12's views, before review rows R, U and V), failed its sign-off with 21 checks passed. Its failures stand in signoff/pending, and four of their causes are traced and mended for the next routed top (runs/top.rst, Top-31's sign-off traced). The top's routed rows in the table come from top-29 and top-31.
+**Status: the partition is signed off; the top is not.** After the RTL freeze, faults in the RTL and constraints weaker than the documents were found (review rows M to V). Each is repaired with a test that failed before its fix (runs/bench.rst, bench-8 to bench-10). The partition with every repair, run lane-14, is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+3.1 ps setup at FF, +7.3 ps hold, 21.75 mW, IR drop 0.270%). It was rebuilt from an empty build folder at commit 16460e8 with the same figures and signed off again there, and once more at commit f7d12c6 on the bench with the new survivor tests (bench-11), SIGNOFF PASS with 26 checks. The top with every repair has no routed result yet. Run top-34 (lane-14's views, every M6 pair 4.25 um under the core's north edge) was lost with its machine during its global route. Run top-35 is the same top built again from synthesis: its placement and tree came out exactly as top-34's (−214.6 ps at SS and −197.8 ps at FF after the tree, on placement parasitics, row E), and its global route left no overflow, where top-33's had 3 units, with −180.5 ps at SS and −15.0 ps at FF before repair. Its three repair rounds at global route cut TNS at SS from −108,556 to −15,304 ps and mended hold, but ended at −176.4 ps at SS and −175.9 ps at FF (−15.0 ps at FF before them), on lanes 6 and 7's converter inputs behind unrepeated wires from the rounds' port buffers. Its detailed route was stopped after half a minute, since it could not end in the session (runs/top.rst, Run top-35). The last routed top, run top-31 (lane-12's views, before review rows R, U and V), failed its sign-off with 21 checks passed. Its failures stand in signoff/pending, and four of their causes are traced and mended for the next routed top (runs/top.rst, Top-31's sign-off traced). The top's routed rows in the table come from top-29 and top-31.
 
 Each figure names the run that made it, and runs/index.rst names each run's commit. The partition's sign-off figures come from run lane-14 (commit aeaf51f's RTL, the flow of commit 89164ea, sign-off at commit d6d73d0, and again at commits 16460e8 and f7d12c6 on a rebuild with the same figures), the routed top's from runs top-31 (the flow of commit 31f161a, sign-off at commit 3032746) and top-29 (the flow of commit f730e83), and older rows name their own runs.
 
