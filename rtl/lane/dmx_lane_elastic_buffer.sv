@@ -22,7 +22,6 @@ module dmx_lane_elastic_buffer (
   logic [2:0] distance;
   logic [3:0] lock_count;
   logic [4:0] miss_count;
-  logic [4:0] miss_limit;
   logic       seen_zero;
   logic       seen_two;
   logic       distance_one;
@@ -70,12 +69,14 @@ module dmx_lane_elastic_buffer (
   assign word_good = entry_lap[read_pointer[1:0]] == read_pointer[2];
   assign word_ok = distance_ok & word_good;
 
-  // a search locks only in a cycle with distance 1. one that sees no distance 1 for miss_limit
-  // cycles started from a stale pointer or lost an entry to its writer, so the pointer is loaded
-  // again and the count goes on. the limit lies above the 16-cycle runs of one sample that periodic
-  // jitter can give, and it rises with each such load, so that no period of jitter can put every
-  // load on the last cycle of a run
-  assign realign = !locked && word_ok && !distance_one && miss_count == miss_limit - 5'd1;
+  // a search locks in a cycle with distance 1 once 16 good cycles have passed. a search that sees
+  // no distance 1 for 17 good cycles has held one other distance, 0 or 2, for all of them: it
+  // started from a stale pointer, or jitter holds the synchronizer on the other sample. that cycle
+  // loads the pointer with its own sample, which puts the pointer where a distance 1 in that cycle
+  // would have found it, and locks. the lock therefore never waits for a sample that a run of
+  // jitter can keep away
+  localparam logic [4:0] MISS_LIMIT = 5'd17;
+  assign realign = !locked && word_ok && !distance_one && miss_count == MISS_LIMIT - 5'd1;
 
   // the pointer is loaded with the synchronized write pointer itself, because it is used one
   // cycle later, when it stands one entry behind the synchronized pointer (distance 1)
@@ -115,7 +116,7 @@ module dmx_lane_elastic_buffer (
       if (lock_count != 4'd15) begin
         lock_count <= lock_count + 4'd1;
       end
-      locked <= lock_count == 4'd15 && distance_one;
+      locked <= lock_count == 4'd15 && (distance_one || realign);
     end
   end
 
@@ -132,14 +133,8 @@ module dmx_lane_elastic_buffer (
 
   // search cycles since the last distance 1
   always_ff @(posedge clk) begin
-    if (!rst_n || !lane_rst_n || restart || !word_ok) begin
+    if (!rst_n || !lane_rst_n || restart || !word_ok || realign) begin
       miss_count <= 5'd0;
-      miss_limit <= 5'd17;
-    end else if (realign) begin
-      miss_count <= 5'd0;
-      if (miss_limit != 5'd31) begin
-        miss_limit <= miss_limit + 5'd1;
-      end
     end else if (locked || distance_one) begin
       miss_count <= 5'd0;
     end else begin
