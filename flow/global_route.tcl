@@ -99,6 +99,20 @@ proc report_electrical {report label} {
 }
 report_electrical $report "global route"
 
+# worst setup paths of each corner, with slews and loads, one file for the stage
+set paths $::env(LEVEL_DIR)/reports/route_paths.rpt
+file delete -force $paths
+proc report_worst_paths {label} {
+  set handle [open $::env(LEVEL_DIR)/reports/route_paths.rpt a]
+  puts $handle "\n$label"
+  close $handle
+  foreach corner {SS FF} {
+    report_checks -path_delay max -scenes $corner -group_path_count 3 -endpoint_path_count 1 \
+      -sort_by_slack -fields {capacitance slew fanout} -digits 1 >> $::env(LEVEL_DIR)/reports/route_paths.rpt
+  }
+}
+report_worst_paths "before repair"
+
 # Repair on global route parasitics. Legalizing the repaired cells and rerouting them moved the
 # partition's output paths by up to 45 ps (run lane-7), so the repair is repeated on the new routes.
 # Where the level sets ROUTE_REPAIR_DESIGN, each round mends slew and capacitance first, since the
@@ -133,9 +147,35 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   estimate_parasitics -global_routing
   report_slack $report "after repair round $round"
   report_electrical $report "after repair round $round"
+  report_worst_paths "round $round"
+  write_checkpoint 7_grt_round$round
   if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] >= 0} {
     break
   }
+}
+
+# closing slew repair
+# The last round's setup and hold repairs, legalization and new routes change nets after its slew
+# repair, and nothing repaired slew after them. On top-35's final estimate two wires behind buffers
+# of the rounds reached their first repeater with 300 ps of slew at FF, past the slew margin but
+# under the library limit, and they were the worst paths at both corners.
+if {[info exists ::env(ROUTE_REPAIR_DESIGN)]} {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  file delete -force $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  set overflow [congestion_overflow $congestion]
+  report_line $report "after the closing slew repair overflow: $overflow units"
+  if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
+    close $report
+    write_checkpoint 7_grt_failed
+    error "global route overflows after the closing slew repair, see $congestion"
+  }
+  estimate_parasitics -global_routing
+  report_slack $report "after the closing slew repair"
+  report_electrical $report "after the closing slew repair"
+  report_worst_paths "closing slew repair"
 }
 write_checkpoint 7_grt
 
