@@ -88,8 +88,13 @@ export ROUTE_WNS_LIMIT := $(ROUTE_WNS_LIMIT_$(LEVEL))
 # legalized and rerouted (hold at FF from -2.8 to -29.1 ps), so a second round repairs on the new
 # routes. A third round, tried in a scratch session on top-27's global route, took setup at SS
 # from -94.5 to -82.8 ps, leaving only row E's paths, and hold at FF from -4.2 to +10.0 ps.
+# On top-35 the second and third rounds took 1 h 50 min and left the worst setup worse at both
+# corners (-139.7 to -176.4 ps at SS, -60.1 to -175.9 ps at FF), while TNS at SS went from -31,491
+# to -15,304 ps and hold at FF from -9.5 to +6.7 ps, which the routed repair stage mends on the
+# extraction. The top now runs one round, then the closing slew repair (flow/global_route.tcl), so
+# that it reaches detailed routing in a session.
 ROUTE_REPAIR_ROUNDS_dmx_lane := 3
-ROUTE_REPAIR_ROUNDS_dmx_top := 3
+ROUTE_REPAIR_ROUNDS_dmx_top := 1
 # The top's global route weighs layer resistance. On top-23's tree database it moved demand from
 # M2, M4 and M5 to M6 and M7 with no overflow, and setup before repair went from -191.7 to -102.1 ps
 # at SS (TNS -53,495 to -34,297 ps) and from -186.5 to -30.6 ps at FF, for a route of about 40
