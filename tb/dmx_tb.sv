@@ -299,7 +299,9 @@ module dmx_tb;
     JITTER_RANDOM,
     JITTER_RUNS,
     JITTER_ALTERNATE,
-    JITTER_LENGTHENING
+    JITTER_LENGTHENING,
+    JITTER_LONG_RUNS,
+    JITTER_RUNS_18
   } jitter_t;
 
   longint lane_half_fs [LANES];
@@ -307,6 +309,10 @@ module dmx_tb;
   longint lane_jitter_fs [LANES];
   jitter_t lane_jitter_kind [LANES];
   longint lane_edge_index [LANES];
+  longint lane_pattern_start [LANES];
+  int lane_pattern_lead [LANES];
+  longint lane_pattern_side [LANES];
+  bit lane_pattern_arm [LANES];
   int lane_hold [LANES];
   bit lane_stopped [LANES];
   int lane_restart_cycle [LANES];
@@ -366,14 +372,42 @@ module dmx_tb;
     return amplitude;
   endfunction
 
+  // from the first edge after a lock event: a lead of 4 to 18 edges on one side, then runs of 17,
+  // 18 and so on up to 31 on alternate sides, then runs of 31. There is no jitter before the event.
+  localparam int LONG_RUN_FIRST = 17;
+  localparam int LONG_RUN_LAST = 31;
+
+  function automatic longint long_run_jitter(int lane, longint index);
+    longint position;
+    longint side;
+    position = index - lane_pattern_start[lane];
+    side = lane_pattern_side[lane] * lane_jitter_fs[lane];
+    if (position < 0)
+      return 0;
+    if (position < lane_pattern_lead[lane])
+      return side;
+    position -= lane_pattern_lead[lane];
+    for (int length = LONG_RUN_FIRST; length < LONG_RUN_LAST; length++) begin
+      side = -side;
+      if (position < length)
+        return side;
+      position -= length;
+    end
+    return ((position / LONG_RUN_LAST) % 2 == 0) ? -side : side;
+  endfunction
+
   // the periodic patterns follow the edge's place on the lane's grid, so a stopped clock resumes
   // them in step
   function automatic longint jitter_at(int lane, longint index);
     case (lane_jitter_kind[lane])
       JITTER_LENGTHENING:
         return lengthening_jitter(index, lane_jitter_fs[lane]);
+      JITTER_LONG_RUNS:
+        return long_run_jitter(lane, index);
       JITTER_RUNS:
         return ((index / 16) % 2 == 0) ? -lane_jitter_fs[lane] : lane_jitter_fs[lane];
+      JITTER_RUNS_18:
+        return ((index / 18) % 2 == 0) ? -lane_jitter_fs[lane] : lane_jitter_fs[lane];
       JITTER_ALTERNATE:
         return (index % 2 == 0) ? -lane_jitter_fs[lane] : lane_jitter_fs[lane];
       default:
@@ -397,6 +431,13 @@ module dmx_tb;
       end else begin
         index++;
       end
+
+      // a pattern armed at a lock event starts at the first edge that is not held
+      if (lane_pattern_arm[lane] && lane_hold[lane] == 0) begin
+        lane_pattern_start[lane] = index;
+        lane_pattern_arm[lane] = 1'b0;
+      end
+
       rise = half + 2 * half * index + lane_phase_fs[lane];
       if (lane_jitter_fs[lane] > 0)
         rise += jitter_at(lane, index);
@@ -1697,7 +1738,8 @@ module dmx_tb;
   } lock_event_t;
 
   string lock_event_text [4] = '{"lane reset", "core reset", "lane clock restart", "core_clk restart"};
-  string jitter_text [4] = '{"random 8 ps", "runs of 16 at 15 ps", "alternating 15 ps", "runs of 2 to 17 at 15 ps"};
+  string jitter_text [6] = '{"random 8 ps", "runs of 16 at 15 ps", "alternating 15 ps", "runs of 2 to 17 at 15 ps",
+                             "runs of 17 to 31 at 15 ps", "runs of 18 at 15 ps"};
 
   bit edge_watch;
   longint core_rise_fs;
@@ -1708,6 +1750,30 @@ module dmx_tb;
   int edges_early [LANES];
   int edges_late [LANES];
 
+  function automatic void start_edge_watch();
+    for (int lane = 0; lane < LANES; lane++) begin
+      edge_offset_min[lane] = 64'sh7FFF_FFFF_FFFF_FFFF;
+      edge_offset_max[lane] = -64'sh7FFF_FFFF_FFFF_FFFF;
+      edges_early[lane] = 0;
+      edges_late[lane] = 0;
+    end
+    edge_watch = 1'b1;
+  endfunction
+
+  function automatic void check_edge_watch(string rate_name);
+    edge_watch = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("%s lane %0d, %s jitter at %0.3f ps: rising edges %0.3f to %0.3f ps from core_clk's, %0d before and %0d after",
+               rate_name, lane, jitter_text[lane_jitter_kind[lane]], real'(lane_offset_fs[lane]) / 1000.0,
+               real'(edge_offset_min[lane]) / 1000.0, real'(edge_offset_max[lane]) / 1000.0, edges_early[lane], edges_late[lane]);
+      if (edges_early[lane] == 0 || edges_late[lane] == 0)
+        fail($sformatf("lane %0d: jitter never moved lane_clk across core_clk's edge", lane));
+      if (edge_offset_min[lane] < lane_offset_fs[lane] - lane_jitter_fs[lane] || edge_offset_max[lane] > lane_offset_fs[lane] + lane_jitter_fs[lane])
+        fail($sformatf("lane %0d: lane_clk rises %0.3f to %0.3f ps from core_clk, outside its offset and jitter",
+                       lane, real'(edge_offset_min[lane]) / 1000.0, real'(edge_offset_max[lane]) / 1000.0));
+    end
+  endfunction
+
   bit relock_armed [LANES];
   bit relock_dropped [LANES];
   int relock_out_cycle [LANES];
@@ -1715,9 +1781,9 @@ module dmx_tb;
   bit block_armed [LANES];
   int block_first_cycle [LANES];
   int events_pending;
-  int relock_count [4][4];
-  int relock_missed [4][4];
-  int relock_worst [4][4];
+  int relock_count [4][6];
+  int relock_missed [4][6];
+  int relock_worst [4][6];
 
   function automatic void record_offset(int lane, longint offset);
     if (offset < edge_offset_min[lane])
@@ -1872,12 +1938,149 @@ module dmx_tb;
     events_pending--;
   endtask
 
+  // long runs after each kind of lock event
+
+  task automatic start_long_runs(int lane);
+    lane_jitter_kind[lane] = JITTER_LONG_RUNS;
+    lane_jitter_fs[lane] = 15000;
+    lane_pattern_lead[lane] = random_range(4, 18);
+    lane_pattern_side[lane] = (random32() % 2 == 0) ? -1 : 1;
+    lane_pattern_arm[lane] = 1'b1;
+  endtask
+
+  task automatic judge_all(lock_event_t lock_event, string event_name);
+    wait_relock();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lock_event == LOCK_LANE_RESTART)
+        relock_start_cycle[lane] = lane_restart_cycle[lane];
+      judge_relock(lane, lock_event);
+    end
+    wait_cycles(DRAIN_LATENCY);
+    set_steady('1, 1'b1);
+    check_read_point(event_name, 40);
+  endtask
+
+  // each event starts the pattern again on every lane, so the search after it meets a lead of 4 to
+  // 18 edges and then runs of 17 edges or more on alternate samples
+  task automatic long_run_events(string rate_name, real period, int rounds, int core_rounds);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_jitter_kind[lane] = JITTER_LONG_RUNS;
+      lane_pattern_start[lane] = 64'sh7FFF_FFFF_FFFF_FFFF;
+    end
+    wait_cycles(40);
+    start_edge_watch();
+
+    for (int round = 0; round < core_rounds; round++) begin
+      pulse_core_reset(8.0 * period);
+      for (int lane = 0; lane < LANES; lane++) begin
+        relock_start_cycle[lane] = core_cycle;
+        block_armed[lane] = 1'b1;
+        start_long_runs(lane);
+      end
+      wait_requests(4000);
+      wait_cycles(20);
+      for (int lane = 0; lane < LANES; lane++)
+        judge_block(lane);
+      set_steady('1, 1'b1);
+      check_read_point("a core reset in runs of 17 to 31", 40);
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      set_steady('1, 1'b0);
+      for (int lane = 0; lane < LANES; lane++)
+        lane_rst_n[lane] = 1'b0;
+      #(12.0 * period);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_rst_n[lane] = 1'b1;
+        relock_start_cycle[lane] = core_cycle;
+        arm_relock(lane);
+        start_long_runs(lane);
+      end
+      judge_all(LOCK_LANE_RESET, "a lane reset in runs of 17 to 31");
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      set_steady('1, 1'b0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        arm_relock(lane);
+        lane_restart_cycle[lane] = -1;
+        lane_hold[lane] = random_range(6, 12);
+        slips_expected[lane]++;
+        start_long_runs(lane);
+      end
+      judge_all(LOCK_LANE_RESTART, "a lane clock restart in runs of 17 to 31");
+    end
+
+    // the pattern starts at the first core_clk edge after the pause
+    for (int round = 0; round < rounds; round++) begin
+      set_steady('1, 1'b0);
+      for (int lane = 0; lane < LANES; lane++)
+        arm_relock(lane);
+      @(posedge pll_a);
+      #(period_a / 2.0 + 0.05);
+      clk_rst_n = 1'b0;
+      #(4.0 * PLL_B_PERIOD_NS + 0.01);
+      clk_rst_n = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        relock_start_cycle[lane] = core_cycle;
+        slips_expected[lane]++;
+      end
+      @(posedge north_clk);
+      for (int lane = 0; lane < LANES; lane++)
+        start_long_runs(lane);
+      judge_all(LOCK_CORE_RESTART, "a core_clk restart in runs of 17 to 31");
+    end
+    check_edge_watch(rate_name);
+  endtask
+
+  // runs of 18 with a lane reset that ends before each edge of their 36-edge period in turn. The
+  // reset is set a quarter cycle after a falling edge of core_clk, away from the lane's edges and
+  // from the output check at that falling edge.
+  localparam int RUNS_18_PERIOD = 36;
+  localparam int RUNS_18_ROUNDS = 5;
+
+  task automatic runs_18_lane_reset(int lane, int position, real period);
+    do
+      @(negedge north_clk);
+    while ((lane_edge_index[lane] + 13) % RUNS_18_PERIOD != position);
+    #(period / 4.0);
+    steady[lane] = 1'b0;
+    lane_rst_n[lane] = 1'b0;
+    #(12.0 * period);
+    lane_rst_n[lane] = 1'b1;
+    relock_start_cycle[lane] = core_cycle;
+    arm_relock(lane);
+    events_pending--;
+  endtask
+
+  task automatic runs_18_events(string rate_name, real period);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_jitter_kind[lane] = JITTER_RUNS_18;
+      lane_jitter_fs[lane] = 15000;
+    end
+    wait_cycles(40);
+    start_edge_watch();
+    for (int round = 0; round < RUNS_18_ROUNDS; round++) begin
+      events_pending = LANES;
+      for (int lane = 0; lane < LANES; lane++) begin
+        automatic int index = lane;
+        automatic int position = (round * LANES + lane) % RUNS_18_PERIOD;
+        fork
+          runs_18_lane_reset(index, position, period);
+        join_none
+      end
+      wait (events_pending == 0);
+      judge_all(LOCK_LANE_RESET, "a lane reset in runs of 18");
+    end
+    check_edge_watch(rate_name);
+  endtask
+
   // lanes 0, 3 and 6 take random jitter, 1, 4 and 7 runs of 16, 2 and 5 alternating, and even lanes
   // rise after core_clk, odd lanes before it. A relock may land on the other read point of a
   // coincident phase, so steady waits until the drain no longer carries words from before the event.
   task automatic coincident_jitter(string rate_name, real period, int rounds, int core_rounds);
     for (int lock_event = 0; lock_event < 4; lock_event++)
-      for (int kind = 0; kind < 4; kind++) begin
+      for (int kind = 0; kind < 6; kind++) begin
         relock_count[lock_event][kind] = 0;
         relock_missed[lock_event][kind] = 0;
         relock_worst[lock_event][kind] = 0;
@@ -1927,13 +2130,7 @@ module dmx_tb;
     set_steady('1, 1'b1);
     check_read_point("a lane reset into a coincident phase", 40);
 
-    for (int lane = 0; lane < LANES; lane++) begin
-      edge_offset_min[lane] = 64'sh7FFF_FFFF_FFFF_FFFF;
-      edge_offset_max[lane] = -64'sh7FFF_FFFF_FFFF_FFFF;
-      edges_early[lane] = 0;
-      edges_late[lane] = 0;
-    end
-    edge_watch = 1'b1;
+    start_edge_watch();
 
     // core resets first, because they clear the slip counts checked at the end. Each waits out the
     // hold of 450 cycles, so they get fewer rounds.
@@ -2010,23 +2207,10 @@ module dmx_tb;
       set_steady('1, 1'b1);
       check_read_point("a core_clk restart under jitter", 40);
     end
-    edge_watch = 1'b0;
-
-    for (int lane = 0; lane < LANES; lane++) begin
-      $display("%s lane %0d, %s jitter at %0.3f ps: rising edges %0.3f to %0.3f ps from core_clk's, %0d before and %0d after",
-               rate_name, lane, jitter_text[lane_jitter_kind[lane]], real'(lane_offset_fs[lane]) / 1000.0,
-               real'(edge_offset_min[lane]) / 1000.0, real'(edge_offset_max[lane]) / 1000.0, edges_early[lane], edges_late[lane]);
-      if (edges_early[lane] == 0 || edges_late[lane] == 0)
-        fail($sformatf("lane %0d: jitter never moved lane_clk across core_clk's edge", lane));
-      if (edge_offset_min[lane] < lane_offset_fs[lane] - lane_jitter_fs[lane] || edge_offset_max[lane] > lane_offset_fs[lane] + lane_jitter_fs[lane])
-        fail($sformatf("lane %0d: lane_clk rises %0.3f to %0.3f ps from core_clk, outside its offset and jitter",
-                       lane, real'(edge_offset_min[lane]) / 1000.0, real'(edge_offset_max[lane]) / 1000.0));
-    end
+    check_edge_watch(rate_name);
 
     // every lane restarts in the run of 16 and its search loads on that sample. Only the run of 17
-    // reaches the miss limit, which reloads at its last edge and rises to 18, so the lane locks in
-    // the run of 3, well inside the bound. A limit that matched each following run (2, 3, 4 and so
-    // on) would reload at the last edge of each and see no d = 1 until the next run of 17.
+    // holds the other sample for the whole miss limit, and the lane locks at its last edge.
     for (int lane = 0; lane < LANES; lane++) begin
       lane_jitter_kind[lane] = JITTER_LENGTHENING;
       lane_jitter_fs[lane] = 15000;
@@ -2048,8 +2232,11 @@ module dmx_tb;
     set_steady('1, 1'b1);
     check_read_point("a lane clock restart in runs of 2 to 17", 40);
 
+    long_run_events(rate_name, period, rounds, core_rounds);
+    runs_18_events(rate_name, period);
+
     for (int lock_event = 0; lock_event < 4; lock_event++)
-      for (int kind = 0; kind < 4; kind++) begin
+      for (int kind = 0; kind < 6; kind++) begin
         if (relock_count[lock_event][kind] + relock_missed[lock_event][kind] == 0)
           continue;
         if (lock_event == LOCK_CORE_RESET)
@@ -3373,6 +3560,10 @@ module dmx_tb;
       cmp_ret_sob[lane] = 1'b0;
       lane_jitter_fs[lane] = 0;
       lane_jitter_kind[lane] = JITTER_RANDOM;
+      lane_pattern_start[lane] = 64'sh7FFF_FFFF_FFFF_FFFF;
+      lane_pattern_lead[lane] = 0;
+      lane_pattern_side[lane] = 1;
+      lane_pattern_arm[lane] = 1'b0;
       lane_hold[lane] = 0;
       lane_stopped[lane] = 1'b0;
       lane_restart_cycle[lane] = -1;
