@@ -408,8 +408,8 @@ The read pointer rptr, also 3 bits, is loaded once when the buffer starts to sea
      - d outside {0, 1, 2}, d = 0 and d = 2 both seen since rptr was loaded, or a word not good
      - SEARCH, rptr reloaded, count cleared
    * - SEARCH
-     - no d = 1 for the miss limit of cycles, which is 17 at the start of a search and rises by one with each such reload, up to 31
-     - SEARCH, rptr reloaded, count kept
+     - the 17th consecutive good cycle without d = 1, counted from the last load of rptr or the last d = 1
+     - LOCKED, rptr reloaded in that cycle
    * - LOCKED
      - d outside {0, 1, 2}, d = 0 and d = 2 both seen since rptr was loaded, or a word not good (a slip)
      - SEARCH, rptr reloaded, slip count incremented

@@ -73,7 +73,7 @@ The buffer is mesochronous. The write pointer advances on every lane_clk rising 
 
 A free-running read pointer is used because the synchronized pointer does not advance by exactly one per cycle near a coincident edge. When a core_clk edge falls close to a lane_clk edge, the first synchronizer stage catches the new pointer on one edge or the next, so single readings of d step to 0 or 2 and back. A rule that demanded eight consecutive advances of one could then never lock a lane whose phase sits near that point, since jitter keeps the lane there. The lock window of {0, 1, 2} accepts a synchronizer sample that is one cycle early or late, and the read schedule does not move with it. A real phase drift walks d out of the window and ends in a slip, and the buffer then clears and searches again.
 
-Each entry also stores the lap bit, bit 2 of the write pointer that wrote it, and a word is good only when that bit equals bit 2 of the read pointer. A reader that stops is told by core_restart. The buffer then slips at that edge (the slip is counted if the lane was locked, and raw_valid is low), and it also loads the pointer at the next edge, because until then the synchronizer still shows the pointer from before the pause. The pause is therefore seen whatever its length, including multiples of eight lane cycles, for which pointers and lap bits agree again. A writer that stops (a lane reset, a stopped lane_clk) leaves entries from the previous lap, which fail this test at the first read after the stop. The test is made at read time on the word itself, so no stale word leaves the buffer with raw_valid high, whatever the synchronized pointer shows in the meantime. Lock needs 16 consecutive cycles of good words with d in the window, and the lane locks in the first cycle from the 16th on that shows d = 1. In that cycle the read pointer stands one entry behind the synchronized pointer as the synchronizer now samples it, which is the read point, on an early or a late sample at a coincident edge. A search that starts from a stale pointer (a load taken before the synchronizer caught up) or whose writer has moved by one entry shows d = 0 or 2 and, away from a coincident edge, never 1. After 17 cycles without d = 1 the pointer is loaded again and the count goes on, so such a lane locks in the next cycle. Jitter at a coincident edge can hold the synchronizer on one sample for half the jitter's period, so the limit lies above 16 cycles and rises by one with each such load, up to 31. No period of jitter can then put every load on the last cycle of a run. A lane clock that changes rate or phase during the count (after a rate switch the converter's clocks may follow core_clk late) walks d through both 0 and 2, whereas jitter alone gives two neighbouring values. Both seen since the last load therefore load the pointer again in SEARCH and slip the lane when it is LOCKED. The first edge out of a core reset is handled like the edge after a restart (pointer loaded, no search, raw_valid low), because a pause of core_clk that comes while the reset is held leaves the synchronizer's stale pointer for that edge and its core_restart is lost in the reset.
+Each entry also stores the lap bit, bit 2 of the write pointer that wrote it, and a word is good only when that bit equals bit 2 of the read pointer. A reader that stops is told by core_restart. The buffer then slips at that edge (the slip is counted if the lane was locked, and raw_valid is low), and it also loads the pointer at the next edge, because until then the synchronizer still shows the pointer from before the pause. The pause is therefore seen whatever its length, including multiples of eight lane cycles, for which pointers and lap bits agree again. A writer that stops (a lane reset, a stopped lane_clk) leaves entries from the previous lap, which fail this test at the first read after the stop. The test is made at read time on the word itself, so no stale word leaves the buffer with raw_valid high, whatever the synchronized pointer shows in the meantime. Lock needs 16 consecutive cycles of good words with d in the window, and the lane locks in the first cycle from the 16th on that shows d = 1. In that cycle the read pointer stands one entry behind the synchronized pointer as the synchronizer now samples it, which is the read point, on an early or a late sample at a coincident edge. A search that starts from a stale pointer (a load taken before the synchronizer caught up) or whose writer has moved by one entry shows d = 0 or 2 and, away from a coincident edge, never 1. Jitter at a coincident edge can also hold the synchronizer on the other sample for any number of cycles. A search that sees no d = 1 in 17 consecutive good cycles, counted from the load or from the last d = 1, has held one of these two distances throughout, because both seen since a load reload the pointer at once. In the 17th cycle the pointer is loaded with the synchronized pointer and the lane locks. The load puts the read pointer where a lock at d = 1 in that cycle would have put it, so the lock lands on the read point of the sample that the synchronizer holds, and no stretch of one sample can delay it further. A lane clock that changes rate or phase during the count (after a rate switch the converter's clocks may follow core_clk late) walks d through both 0 and 2, whereas jitter alone gives two neighbouring values. Both seen since the last load therefore load the pointer again in SEARCH and slip the lane when it is LOCKED. The first edge out of a core reset is handled like the edge after a restart (pointer loaded, no search, raw_valid low), because a pause of core_clk that comes while the reset is held leaves the synchronizer's stale pointer for that edge and its core_restart is lost in the reset.
 
 With φ the time from the C1 write to the first core_clk edge that samples the new pointer (0 < φ ≤ 1 cycle), R0 loads the word 2 + φ cycles after the write, and the writer reaches the same entry again 4 cycles after the write. Two or three of the four entries are occupied at any time.
 
@@ -720,7 +720,7 @@ The specification and a reference model come before the RTL. The top-level testb
      - sustained traffic on all lanes, 200 path switches per lane
      - no sample lost or repeated, prints FIGURE lane_gsps (minimum over lanes, output samples per ns, at least 19.2) and FIGURE release_latency_cycles (maximum over lanes and phases, at most 11), gives the activity for power
    * - phase_sweep
-     - each lane's clock phase swept against core_clk in eighths of a cycle, with jitter near coincident edges, and at each phase a lane reset, a lane clock restart, a core reset at its minimum length, clk_rst_n alone (pauses of 8, 9 and 15 core cycles), and a core reset released 95 ps before the last core_clk edge ahead of a clk_rst_n. Then every lane 1 to 3 ps from core_clk's edges, locked with no jitter on an early (odd lanes) or a late sample (even lanes) before the jitter starts, under random jitter of 8 ps, runs of 16 edges 15 ps early and 16 late, or alternating edges 15 ps early and late, with the same lock events at random points, in fullrate and gbd12, and a lane clock restart under runs that lengthen from 2 to 17 edges
+     - each lane's clock phase swept against core_clk in eighths of a cycle, with jitter near coincident edges, and at each phase a lane reset, a lane clock restart, a core reset at its minimum length, clk_rst_n alone (pauses of 8, 9 and 15 core cycles), and a core reset released 95 ps before the last core_clk edge ahead of a clk_rst_n. Then every lane 1 to 3 ps from core_clk's edges, locked with no jitter on an early (odd lanes) or a late sample (even lanes) before the jitter starts, under random jitter of 8 ps, runs of 16 edges 15 ps early and 16 late, or alternating edges 15 ps early and late, with the same lock events at random points, in fullrate and gbd12, and a lane clock restart under runs that lengthen from 2 to 17 edges. Then each kind of lock event followed by 4 to 18 edges on one side and runs of 17, 18 and so on up to 31 edges on alternate sides, and 12-cycle lane resets in runs of 18 edges, ending before each edge of their period in turn
      - data, lock at every phase, after each lock event a released latency of 9 to 10 cycles (the read point), latency by the counting rule. Under jitter, the lane edges' offset from core_clk's on both sides, no slip when a lane locked on one sample meets the other, every lane's relock edge against the integration notes' bound, and its read point
    * - corrections
      - skew shift over its range on both sides, offsets, random gains, then on both rails op 1 and op 2 with every a against b = 0 and every b against a = 0

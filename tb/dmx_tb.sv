@@ -1723,9 +1723,10 @@ module dmx_tb;
 
   // lanes at a coincident phase under jitter
 
-  // the table's last relock edge (24), one search on a stale sample until the miss limit or a bad
-  // word replaces it (17), and up to 16 cycles after the count until the synchronizer shows d = 1
-  localparam int RELOCK_EDGES_MAX = 57;
+  // the table's last relock edge (23), 16 more when a distance outside the window replaces a search
+  // on a stale sample instead of letting it lock, and 16 more when jitter keeps d = 1 away until a
+  // stretch of 17 cycles without it locks
+  localparam int RELOCK_EDGES_MAX = 55;
   localparam int RELOCK_TIMEOUT = 400;
   localparam int JITTER_ROUNDS = 4;
   localparam int JITTER_CORE_ROUNDS = 2;
