@@ -396,3 +396,76 @@ Survivor 6 sets the status crossing's dst_valid during a ring reset, so LANE_STA
 Survivor 13 removes only the asynchronous clear of the ring reset synchronizer's second stage, so the partition's ring logic takes its reset one ring_clk edge late while the release is unchanged. That breaks the interface manual's rule that valid outputs are low from the first edge with the pin low, but only at the partition's own ring_out_valid, which the top's bench does not see: the top node and the master drop every flit at that first edge. A new test in the resets run (a ring reset between ring_clk edges two cycles after the host port accepted a write to lane 2, and the write never reaches lane 2's output) catches a stronger hand-made copy that holds the second stage through the whole reset, not the drawn mutant. Survivors 29 (capture without the acknowledge term) and 94 (the data load's condition inverted) change no behaviour at the ports that the documents define while core_clk runs: 29 reloads the same stable word, and 94 copies the held word on every other edge, always a whole word and never older than the design's. Catching 13 needs a bench of the partition alone, which the plan does not have (the partition is tested where it stands in the top).
 
 The mutant check of the partition alone on the new bench (own output folder, four jobs, no --record) passed with 28 of 30 caught and 19 of 20 in control logic (lane-14's sign-off: 26 of 30, 19 of 20 on the bench of bench-10), the survivors 13, 29 and 94. The top's bench check alone passed 24 of 24 items, with the runs taking 73 s in all beside the top's global route and a partition sign-off (the workload run alone 44 s). The additions cost about 0.8 s in the corrections run and 0.7 s in the resets run. Coverage and gatesim were not run on this bench outside the sign-off runs listed in runs/lane.rst.
+
+Bench-12: lock after 17 good cycles without d = 1
+-------------------------------------------------
+
+Under review row V's first rule a search that saw no d = 1 for its miss limit of cycles loaded the pointer with that cycle's sample and kept searching, and the limit rose by one at each such load, from 17 to 31. The load always took the sample of the cycle at the count. With a lane 1 to 3 ps from core_clk whose edges moved 15 ps to one side for a few edges after a lock event and then to alternate sides in runs of 17, 18 and so on, every load fell on the last cycle of a run, the next cycle always read the other sample, and the lane never saw d = 1. Lane resets in runs of 18 edges relocked as late as edge 59, after a load at the miss limit, against the integration notes' 57, whose paragraph held only for stretches of 16 cycles.
+
+Commit 4ff5d0d makes the load at 17 good cycles without d = 1 a lock. Such a stretch has held one distance, 0 or 2, since distances of both 0 and 2 reload the pointer at once, and the load puts the read pointer where a lock at d = 1 in that cycle would have put it. The limit is a constant 17. The phase run now ends, at both rates, with every lane restarted after each kind of lock event (core reset of 8 cycles, lane reset of 12, lane clock stop of 6 to 12 cycles, core_clk pause at clk_rst_n's minimum) into 4 to 18 edges on a random side, then runs of 17 to 31 edges on alternate sides and runs of 31 after them, and with 12-cycle lane resets in runs of 18 that end before each edge of the 36-edge period in turn. Each relock is held to RELOCK_EDGES_MAX and followed by the read point check (commit 028ee0a).
+
+The test was run on a scratch build of the bench whose elastic buffer is the one of commit 4b91e31 (git show 4b91e31:rtl/lane/dmx_lane_elastic_buffer.sv, in a file list under the build folder) and on the committed RTL::
+
+    obj/bench +verilator+seed+1 +test=phase +period_ns=0.8333
+    BENCH FAIL at 23497.415 ns: lane 0 drained no valid block after a core reset with runs of 17 to 31 at 15 ps jitter
+
+    obj/bench +verilator+seed+1 +seed=1 +test=phase +max_errors=100000000 +period_ns=0.8333
+    BENCH FAIL at 24470.731 ns: lane 2 did not relock within 400 core cycles after a lane reset with runs of 17 to 31 at 15 ps jitter
+    BENCH FAIL at 29679.854 ns: lane 1: raw_valid first rose at edge 59 after a lane reset with runs of 18 at 15 ps jitter, later than edge 55
+
+    signoff run signoff/dmx_top.toml --only bench --out build/bench/after -j 8
+    PASS  bench        24 of 24 items passed, 187 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event and pattern (seeds 1 to 12, fullrate and gbd12)
+     - Buffer of 4b91e31, errors lifted
+     - Buffer of 4ff5d0d
+   * - lane reset, runs of 17 to 31
+     - 215 of 480 relocks missed, worst edge 40
+     - none missed, worst edge 37
+   * - core reset, runs of 17 to 31
+     - 143 of 288 lanes drained no valid block
+     - every lane's first valid block from edge 66
+   * - lane clock restart, runs of 17 to 31
+     - 396 of 480 missed, worst edge 19
+     - none missed, worst edge 35
+   * - core_clk restart, runs of 17 to 31
+     - 191 of 480 missed, worst edge 39
+     - none missed, worst edge 37
+   * - lane reset, runs of 18
+     - worst edge 59, 24 of 960 later than 55
+     - worst edge 37
+
+With the errors lifted, a lane of the old buffer that missed one event may still be searching at the next, so its counts are approximate.
+
+The relock figures were read again for the integration notes with a probe of each lane's raw_valid, realign and word_ok in a scratch copy of the bench (seeds 1 to 12, the eight phases of the sweep and the lane resets into a coincident phase for the figures without jitter), which also read the core resets under jitter, which the bench sees only through the first valid drained block (edge 66):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - No jitter, 4b91e31
+     - No jitter, 4ff5d0d
+     - Worst under any jitter, 4ff5d0d
+   * - lane reset
+     - 21 to 23 (828 of 960 through the reload)
+     - 21 to 22 (828 of 960 through the lock at 17)
+     - 40 (runs of 16)
+   * - core reset
+     - 20
+     - 20
+     - 36 (runs of 16, and runs of 17 to 31)
+   * - lane clock restart
+     - 19, 20 where lane and core edges share a time step
+     - the same
+     - 35
+   * - core_clk restart
+     - 19 to 21 (672 of 1,920 through the reload)
+     - 19 to 20 (672 of 1,920 through the lock at 17)
+     - 51 (runs of 16, gbd12)
+
+A search on a stale sample now locks in its 17th cycle, one edge sooner than the old reload and lock at the next d = 1, so the table's rows became 21 to 23 after a lane reset and 19 to 21 after a core_clk pause, each with one edge for a missed reset synchronizer edge or a late sample. Under jitter a clean search loaded at edge E locks at the latest in its 32nd cycle (a last d = 1 in the 15th, then 17 cycles of the other sample), raw_valid at E + 33 against E + 17. A stale search that a distance outside the window replaces by E + 17 instead of locking adds 16 more, so the bound is 23 + 16 + 16 = 55 for stretches of any length, and RELOCK_EDGES_MAX follows it (commit 41fe763). The phase run's latest relock at seeds 1 to 12 is edge 51.
+
+The phase run grows from 29,984 to 36,048 core cycles at seed 1, and from 2.7 s to 3.2 s alone on this machine. The ten runs took 44 s in sign-off's bench check before the change (145 s in all) and 55 s after it (187 s), with other jobs on the machine during both. Since the workload run, which did not change, went from 26.6 s to 34.6 s between the two, most of the difference is load. Coverage, mutants and gatesim were not run. The mutant draw of the new miss count is therefore unknown, and the partition with this buffer has not been laid out or signed off. No run builds the bound's worst case (a stale search replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), and none applies jitter during a rate switch.
