@@ -466,6 +466,6 @@ The relock figures were read again for the integration notes with a probe of eac
      - 19 to 20 (672 of 1,920 through the lock at 17)
      - 51 (runs of 16, gbd12)
 
-A search on a stale sample now locks in its 17th cycle, one edge sooner than the old reload and lock at the next d = 1, so the table's rows became 21 to 23 after a lane reset and 19 to 21 after a core_clk pause, each with one edge for a missed reset synchronizer edge or a late sample. Under jitter a clean search loaded at edge E locks at the latest in its 32nd cycle (a last d = 1 in the 15th, then 17 cycles of the other sample), raw_valid at E + 33 against E + 17. A stale search that a distance outside the window replaces by E + 17 instead of locking adds 16 more, so the bound is 23 + 16 + 16 = 55 for stretches of any length, and RELOCK_EDGES_MAX follows it (commit 41fe763). The phase run's latest relock at seeds 1 to 12 is edge 51.
+A search on a stale sample now locks in its 17th cycle, one edge sooner than the old reload and lock at the next d = 1, so the table's rows became 21 to 23 after a lane reset and 19 to 21 after a core_clk pause, each with one edge for a missed reset synchronizer edge or a late sample. Under jitter a clean search loaded at edge E locks at the latest in its 32nd cycle (a last d = 1 in the 15th, then 17 cycles of the other sample), raw_valid at E + 33 against E + 17. A stale search that a distance outside the window replaces by E + 17 instead of locking adds 16 more, so the bound is 23 + 16 + 16 = 55 for stretches of any length, and RELOCK_EDGES_MAX follows it (commit 41fe763). The phase run's latest relock at seeds 1 to 12 is edge 51. A scratch model of the search alone (the RTL's distance, count, miss count and seen flags in a short Python script, every sequence of early and late samples after a load) gives the latest lock in cycle 32 after a clean load, in cycle 49 after a load one entry off either way, and in cycle 33 after one further off, whose first distance is outside the window. With the rising limit the same model finds a sequence that never locks after any load.
 
 The phase run grows from 29,984 to 36,048 core cycles at seed 1, and from 2.7 s to 3.2 s alone on this machine. The ten runs took 44 s in sign-off's bench check before the change (145 s in all) and 55 s after it (187 s), with other jobs on the machine during both. Since the workload run, which did not change, went from 26.6 s to 34.6 s between the two, most of the difference is load. Coverage, mutants and gatesim were not run. The mutant draw of the new miss count is therefore unknown, and the partition with this buffer has not been laid out or signed off. No run builds the bound's worst case (a stale search replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), and none applies jitter during a rate switch.

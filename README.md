@@ -116,7 +116,7 @@ Each item below is also a row of signoff/pending, a row of the review table or a
 - The top is not signed off. Run top-35, the top with every repair on lane-14's views (top-34 built again after its machine was lost), has no routed result yet: its global route has no overflow, its repair rounds ended at −176.4 ps at SS and −175.9 ps at FF, and its detailed route has not run (runs/top.rst, Run top-35). The last routed top, run top-31, is routed with no router violation through its ECO to GDS, and its sign-off failed with 21 checks passed (signoff/pending): setup −15.4 ps at SS on lane 5's return inputs and −26.7 ps at FF on lane 6's converter input, outputs −52.8 ps on lane 6 (row E), hold −7.6 ps at FF on a scan link in lane 5's block buffer, and 4 slew pins up to 348.3 ps. Its gatesim failure (a 0 ps pulse inside the power-up clk_rst_n, judged by the bench) and its IR drop (2.58% and 2.86%, with the M6 pair 2.16 um off the partitions' pin middle) are traced and mended for the next routed top, and its sdc, exceptions, clocks and constrained checks, which ended in ERROR on a 60-minute audit session, now run with patience 3. Top-29's sign-off (the RTL before the repairs) had 26 checks passed, among them hold in every mode and corner and ir.
 - Review row R: from commit 1c45fe2 the north and east ports are timed against north_clk and east_clk, the clocks generated on the ports, in fullrate and gbd12, and the forwarded clock gates stand beside their pins. Shift mode keeps core_clk's mean, because test_mode holds the gates' test enable at 1 and the timer passes no rising edge through them. The flow's two-corner sessions cannot use the generated clocks (the timer gives them one corner's latency at every corner) and count the ports from core_clk at the pin driving each forwarded port, with 80 ps and 70 ps more on the output delays. Measured on top-32's tree against one-corner sessions, that stand-in is up to 110 ps pessimistic in setup, and at FF it reads hold on cmp_blk −7.2 ps where the generated clock reads +4.8 ps (runs/top.rst). No routed top has been signed off with these constraints. The locked limits now count cmp_* and out_* against those pins in fullrate and gbd12 and against core_clk's mean in shift, as the constraints do.
 - The testbench's runs take more than sign-off's 40 s: 64 s in all in the CI run on commit f7d12c6, 63 s in the partition's sign-off with the top's placement beside it, and 73 s beside the top's global route and a partition sign-off (bench-11). Sign-off notes that this slows gatesim and mutants; no check fails on it.
-- Weaknesses found in the repairs and not mended: the forward-gates check accepts any register behind buffers and inverters at a gate's enable (not only forward_enable) and does not check that the gate's clock comes from the core_clk tree; the clockmux run's rate switches with late lane clocks apply no lane clock jitter, and the lock under jitter at a coincident phase is tested by the phase run for lock events other than rate switches; no run builds the worst case of the relock bound at a coincident phase (a search on a stale sample replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), so the bound of edge 55 rests on its derivation, and the phase run's latest relock is edge 51; raw_data's partition budget (50% output delay) gives the whole half-cycle path to the partition and leaves the top's wire none (specification, Port budgets); the 450-cycle hold keeps out_valid low for at least 450 core cycles after every core reset; clk_rst_n's 4-cycle minimum for running sources is met with no margin when the new falling-edge synchronizer's first stage goes metastable; a running scan_clk is cleared by its own branch about 10 ns before the ring_clk count can act, which holds only while ring_clk is no faster than 100 MHz; the stale-return test passes with any hold above about 396 cycles; the resets run judges ring_req_ready and ring_rsp_valid from the second ring_clk edge with ring_rst_n low, where the interface manual says the first.
+- Weaknesses found in the repairs and not mended: the forward-gates check accepts any register behind buffers and inverters at a gate's enable (not only forward_enable) and does not check that the gate's clock comes from the core_clk tree; the clockmux run's rate switches with late lane clocks apply no lane clock jitter, and the lock under jitter at a coincident phase is tested by the phase run for lock events other than rate switches; no run builds the worst case of the relock bound at a coincident phase (a search on a stale sample replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), so the bound of edge 55 rests on its derivation and a scratch model of the search, and the phase run's latest relock is edge 51; raw_data's partition budget (50% output delay) gives the whole half-cycle path to the partition and leaves the top's wire none (specification, Port budgets); the 450-cycle hold keeps out_valid low for at least 450 core cycles after every core reset; clk_rst_n's 4-cycle minimum for running sources is met with no margin when the new falling-edge synchronizer's first stage goes metastable; a running scan_clk is cleared by its own branch about 10 ns before the ring_clk count can act, which holds only while ring_clk is no faster than 100 MHz; the stale-return test passes with any hold above about 396 cycles; the resets run judges ring_req_ready and ring_rsp_valid from the second ring_clk edge with ring_rst_n low, where the interface manual says the first.
 - Review row E (serious): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Every remaining setup miss of top-27 is one of these paths, and of top-29 all but the return inputs behind the routed repair's hold cells. A probe of the partitions' clock chains on top-28 found room for about three BUFx4 stages less on lane 1's core_clk pin (its launched hold +47.0 ps at FF) and two on lane 0's, which would move their outputs' setup by about as much; it needs a plan for the partitions' scan_clk pins, which hang on the same chain, and a new tree and route (runs/top.rst). On top-27's global route the long nets between repeaters on them that routed on M2 in the band between the partition row and the SRAM field, whose M6 carries lanes 4, 2 and 3's buses, took up to 183 ps each (runs/top.rst). Lane clock insertion on lanes 4 to 7 (352.8 to 527.3 ps against 350 ps) fails for the same distance. Moving the capture point or the output register changes the plan's latency budget.
 - RTL freeze was declared at commit 3930345, after review rows K and L. Seven faults found after it (review rows M to S, five in the RTL and two weak constraints) and four more in their first fixes (row T) were repaired in the RTL, the testbench and the constraints through commit 804a001, which is the RTL now frozen: the elastic buffer's lock point after every lock event, a pause of core_clk that the lanes did not see (the clock mux now drives a restart flag, core_restart, to every partition), the skew shift's history after a change of side, path requests judged on stale returns after a core reset (held for 450 cycles), and a clock mux that cut core_clk pulses short at clk_rst_n and could not leave a source stopped high (each branch is now cleared on its own falling edge, and a stopped source after eight ring_clk cycles of clk_rst_n). Each has a test that failed before its repair (runs/bench.rst, bench-8). The repairs were taken through a new run of both levels, not an ECO of the frozen layout, so no ECO script or patch belongs to them. Review row U, found later (a lane could lock at d = 0 when its lane clock changed rate during the lock count after a rate switch), was repaired at commit c2531de with its test in the clockmux run (bench-9). Row V (lanes at a coincident phase relocked late or never under lane clock jitter, because the repairs of rows M and U tied the lock to d = 1 in two fixed cycles) replaces both repairs with one rule at commit aeaf51f, with its test in the phase run (bench-10), and is taken through lane-14 and top-35 (top-34 was lost with its machine). Review row E stays open as a plan item.
 - Review row I: the falling edge of core_clk still lags its rising edge at SS after the inverter trunk; run top-18 clocks the SRAMs later instead (CTS_MACRO_DELAY): after its tree, 563 of 1,785 violating endpoints were SRAM inputs (top-13: 7,427 of 7,912; placement parasitics, scan enable free).
