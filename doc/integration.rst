@@ -179,7 +179,7 @@ A lane is LOCKED at the edge that ends the first cycle with d = 1 from its 16th 
 
 After a lane reset the write pointer first advances at the third lane_clk edge after the release, or the fourth if the lane's reset synchronizer misses the first. The pointer synchronizer's first stage samples the advance at the next core_clk edge, or one edge later for a late sample, and its second stage shows it one edge after that. That edge loads the read pointer one entry behind, so the search sees d = 1 and locks after its 16 good cycles. If the advance reaches the synchronizer one cycle after the core side has left the lane reset, the search starts at d = 0 and keeps it, and its 17th cycle loads the pointer and locks, one edge later than otherwise. After a pause of lane_clkN the count runs in the same way from the advance at its first rising edge. After a core reset the first edge out of reset loads the read pointer, and the search starts in the next cycle. After a pause of core_clk every lane slips at the first edge and loads the pointer at the second. That load can still take the synchronizer's sample from before the pause, and the search then locks one edge later in the same way. The upper figures include one missed reset synchronizer edge or one late pointer sample.
 
-Where the lane clock's edges fall inside the pointer synchronizer's sampling window of core_clk, jitter holds the synchronizer on an early or a late sample for stretches, and during the other sample d reads 0 or 2. A search that loads the pointer at edge E then locks at the first d = 1 from its 16th good cycle on, or in its 17th consecutive cycle without d = 1. The latest case is a last d = 1 in its 15th cycle followed by 17 cycles of the other sample, so raw_valid rises by edge E + 33, 16 edges later than without jitter. A search that started on a stale sample either locks in its 17th cycle, as above, or is replaced before then by the first distance outside the window, and the search that replaces it loads the pointer by edge E + 17. That case relocks up to 16 edges after the table's figure, and jitter adds 16 more. Whatever the lengths of the stretches, raw_valid therefore rises by edge 55 after any of these events (23 + 16 + 16). In the testbench's phase run (seeds 1 to 12, fullrate and gbd12, lanes 1 to 3 ps from core_clk under random jitter of 8 ps, or 15 ps on alternating edges, in runs of 16 or 18 edges, or in runs that lengthen from 2 to 17 and from 17 to 31 edges) the latest rise was edge 51, after a core_clk restart in runs of 16 edges, and edge 40 after a lane reset. No bound is given for a lane clock that changes rate or phase during the count (after a rate switch, the converter's clocks may follow core_clk late). It walks d through both 0 and 2, and the search starts again from a new load each time.
+Where the lane clock's edges fall inside the pointer synchronizer's sampling window of core_clk, jitter holds the synchronizer on an early or a late sample for stretches, and during the other sample d reads 0 or 2. A search that loads the pointer at edge E then locks at the first d = 1 from its 16th good cycle on, or in its 17th consecutive cycle without d = 1. The latest case is a last d = 1 in its 15th cycle followed by 17 cycles of the other sample, so raw_valid rises by edge E + 33, 16 edges later than without jitter. A search that started on a stale sample either locks in its 17th cycle, as above, or is replaced in one of those 17 cycles by the first distance outside the window, and the search that replaces it loads the pointer by edge E + 17. That case relocks up to 16 edges after the table's figure, and jitter adds 16 more. Whatever the lengths of the stretches, raw_valid therefore rises by edge 55 after any of these events (23 + 16 + 16). In the testbench's phase run (seeds 1 to 12, fullrate and gbd12, lanes 1 to 3 ps from core_clk under random jitter of 8 ps, or 15 ps on alternating edges, in runs of 16 or 18 edges, or in runs that lengthen from 2 to 17 and from 17 to 31 edges) the latest rise was edge 51, after a core_clk restart in runs of 16 edges, and edge 40 after a lane reset. No bound is given for a lane clock that changes rate or phase during the count (after a rate switch, the converter's clocks may follow core_clk late). It walks d through both 0 and 2, and the search starts again from a new load each time.
 
 Programming
 -----------
