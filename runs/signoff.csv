@@ -2,19 +2,19 @@ name,figure,value
 dmx_lane,bench_cycles,425779
 dmx_lane,bench_lane_gsps,19.2008
 dmx_lane,bench_release_latency_cycles,10
-dmx_lane,cell_area_um2,3669.04
+dmx_lane,cell_area_um2,3670.56
 dmx_lane,core_area_um2,6253.3
 dmx_lane,die_area_um2,6620.84
-dmx_lane,excepted_endpoints,2124
+dmx_lane,excepted_endpoints,2094
 dmx_lane,exceptions,20
-dmx_lane,hold_slack_ns,0.007282
+dmx_lane,hold_slack_ns,0.007118
 dmx_lane,max_delays_ns,17.9166
 dmx_lane,period_ns,0.8333
-dmx_lane,power_mw,21.7543
-dmx_lane,setup_slack_ns,0.003138
-dmx_lane,synth_cells,22862
-dmx_lane,timed_endpoints,28037
-dmx_lane,wire_length_um,152305
+dmx_lane,power_mw,21.7876
+dmx_lane,setup_slack_ns,0.003206
+dmx_lane,synth_cells,22874
+dmx_lane,timed_endpoints,28007
+dmx_lane,wire_length_um,152185
 dmx_top,bench_cycles,425779
 dmx_top,bench_lane_gsps,19.2008
 dmx_top,bench_release_latency_cycles,10
