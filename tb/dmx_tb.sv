@@ -2829,6 +2829,30 @@ module dmx_tb;
       set_steady('1, 1'b1);
       #50;
     end
+
+    // the same at the fullrate minimum, with ring_clk at its own period and the reset 0.1 ns
+    // after one of its rising edges. The reset then ends before the next ring_clk edge, so a
+    // write that it cut off reaches lane 6 only if the core side keeps asking for the refresh
+    // after the release. Each step waits past the deadline for that write.
+    ring_period = RING_PERIOD_NS;
+    for (int offset = 12; offset < 20; offset++) begin
+      int start;
+      tag = ring_post(1'b1, 6, REG_OFFSET, 16'(random32()));
+      while (ring_done_tag < tag - 1 || ring_queue.size() > 0)
+        @(negedge ring_clk);
+      start = ring_cycle;
+      while (ring_cycle < start + offset)
+        @(negedge ring_clk);
+      @(posedge ring_clk);
+      #0.1;
+      pulse_core_reset(8.0 * period_a + 0.01);
+      ring_wait(tag);
+      #450;
+      set_steady('1, 1'b1);
+      #(real'(CONFIG_DUE_RING_CYCLES + 40) * ring_period - 400.0);
+    end
+    ring_period = FAST_RING_PERIOD_NS;
+
     for (int offset = 4; offset < 34; offset += 3) begin
       int start;
       tag = ring_post(1'b1, 6, REG_OFFSET, 16'(random32()));
