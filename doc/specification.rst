@@ -732,8 +732,8 @@ The specification and a reference model come before the RTL. The top-level testb
      - D changed in each path state, D off by one, D off by 64
      - hold while on BYPASS, the D + 16 wait, refusal and flag for a D off by one, one block skipped or repeated for a D off by 64
    * - resets
-     - each reset alone in mid-traffic and all together, at the specified minimum length, from a random state, in each cycle of a transfer between clocks, and clk_rst_n alone for pauses of 8, 16 and 24 core cycles. A ring reset between ring_clk edges two cycles after the host port accepted a write to lane 2, and a ring reset of 40 cycles with a LANE_STATUS read of lane 0 waiting and lane 0's reset asserted inside it
-     - an access in the first cycle after each reset ends, register read-back, output stream, no transfer accepted in reset, one slip of every lane at each clk_rst_n. The write met by the ring reset never reaches lane 2's output, and the status read returns the reset value or a snapshot no older than 20 ring_clk cycles
+     - each reset alone in mid-traffic and all together, at the specified minimum length, from a random state, in each cycle of a transfer between clocks, and clk_rst_n alone for pauses of 8, 16 and 24 core cycles. A core reset of 8 fullrate cycles that starts 0.1 ns after a ring_clk rising edge and ends before the next, with ring_clk at 10 ns, in each of eight ring_clk cycles of a write's transfer to lane 6. A ring reset between ring_clk edges two cycles after the host port accepted a write to lane 2, and a ring reset of 40 cycles with a LANE_STATUS read of lane 0 waiting and lane 0's reset asserted inside it
+     - an access in the first cycle after each reset ends, register read-back, output stream, no transfer accepted in reset, one slip of every lane at each clk_rst_n. The write met by a core reset reaches lane 6's output within the bench's deadline of 100 ring_clk cycles. The write met by the ring reset never reaches lane 2's output, and the status read returns the reset value or a snapshot no older than 20 ring_clk cycles
    * - slip
      - one lane held in reset under traffic, a stopped lane_clk, a phase drift
      - outputs of that lane invalid, no stale word valid, other lanes untouched, relock
