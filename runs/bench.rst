@@ -469,3 +469,51 @@ The relock figures were read again for the integration notes with a probe of eac
 A search on a stale sample now locks in its 17th cycle, one edge sooner than the old reload and lock at the next d = 1, so the table's rows became 21 to 23 after a lane reset and 19 to 21 after a core_clk pause, each with one edge for a missed reset synchronizer edge or a late sample. Under jitter a clean search loaded at edge E locks at the latest in its 32nd cycle (a last d = 1 in the 15th, then 17 cycles of the other sample), raw_valid at E + 33 against E + 17. A stale search that a distance outside the window replaces by E + 17 instead of locking adds 16 more, so the bound is 23 + 16 + 16 = 55 for stretches of any length, and RELOCK_EDGES_MAX follows it (commit 41fe763). The phase run's latest relock at seeds 1 to 12 is edge 51. A scratch model of the search alone (the RTL's distance, count, miss count and seen flags in a short Python script, every sequence of early and late samples after a load) gives the latest lock in cycle 32 after a clean load, in cycle 49 after a load one entry off either way, and in cycle 33 after one further off, whose first distance is outside the window. With the rising limit the same model finds a sequence that never locks after any load.
 
 The phase run grows from 29,984 to 36,048 core cycles at seed 1, and from 2.7 s to 3.2 s alone on this machine. The ten runs took 44 s in sign-off's bench check before the change (145 s in all) and 55 s after it (187 s), with other jobs on the machine during both. Since the workload run, which did not change, went from 26.6 s to 34.6 s between the two, most of the difference is load. Coverage, mutants and gatesim were not run. The mutant draw of the new miss count is therefore unknown, and the partition with this buffer has not been laid out or signed off. No run builds the bound's worst case (a stale search replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), and none applies jitter during a rate switch.
+
+Bench-13: a core reset between two ring_clk edges
+-------------------------------------------------
+
+The partition's mutant check in lane-15's sign-off drew a new set for the changed elastic buffer and left one new survivor in the control draw::
+
+    109,control,survived,,"rtl/lane/dmx_lane_ring_node.sv:127: u_ring_node.awaiting_config stuck at 0 in 'awaiting_config <= 1'b0;', in the logic of u_ring_node.awaiting_config"
+
+In the tool's mutated netlist the mutant cuts the hold arm of the register's next-state mux, so awaiting_config is set by the core reset and cleared at the first edge after the release whether or not the configuration has arrived. The refresh request (the configuration crossing's dst_refresh) becomes a pulse of the reset's length plus three core_clk cycles, about 8.4 ns for a reset of 8 fullrate cycles, and LANE_STATUS bit 2 rises one cycle after the release. The source side sees the request only if a ring_clk edge falls inside the pulse. A reset that lies between two ring_clk edges and meets a transfer in flight forces the acknowledge high, so that transfer ends without a capture and nothing asks for it again. The core copy then keeps the configuration from before the write, and every valid output word after the return hold is corrected with it. This breaks the interface manual's rules that the core copy follows the ring node and that the last written value always reaches the core (Register ring, Configuration crossing).
+
+The resets run did not see it. Its resets across a transfer lasted 8.9 ns under a 2.5 ns ring_clk, so several ring_clk edges always saw the pulse and the refresh came as in the design. The runs at the 10 ns ring_clk (workload and clockmux) apply no such core reset. out_valid does not show the mutant either, because the switch controller's hold of 450 cycles after a core reset ends long after the refresh.
+
+The resets run now switches ring_clk to 10 ns after its transfer sweep and writes a random OFFSET to lane 6 (on RELEASE) eight times. Each core reset lasts 8 fullrate cycles plus 10 ps and starts 0.1 ns after a ring_clk rising edge, 12 to 19 ring_clk cycles after the host port accepted the write, so one of them starts just after the edge at which lane 6's request rises. Each step waits out the bench's deadline for a write met by a core reset (100 ring_clk cycles) before the next one, and the ring then returns to 2.5 ns for the ring reset tests (commit c78d301).
+
+The new run was built as sign-off builds the bench, once on the committed RTL and once on a copy in the build folder whose awaiting_config is cleared in every cycle out of reset (build/mut109/rtl_mutant). The tool's own mutant was also run, from its mutated.v in the lane-15 mutant folder, selected with +signoff_mutant::
+
+    build/mut109/obj_mutant/bench +verilator+seed+1 +verilator+rand+reset+1 +test=resets +period_ns=0.8333
+    BENCH FAIL at 39119.268 ns: lane 6 cycle 46847: no path explains the output (paths 100, request 2 open 0, previous valid 46933, sob 0)
+
+    build/mut109/obj_tool/bench +verilator+seed+1 +verilator+rand+reset+1 +test=resets +period_ns=0.8333 +signoff_mutant=109
+    BENCH FAIL at 39119.268 ns: lane 6 cycle 46847: no path explains the output (paths 100, request 2 open 0, previous valid 46933, sob 0)
+
+    signoff run signoff/dmx_top.toml --only bench --out build/bench/mut109 -j 6
+    PASS  bench        24 of 24 items passed, 192 s
+            note: the runs took 59 s in all; over 40 s makes gatesim and mutants slow
+
+A probe of lane 6's ring node in a scratch copy of the bench showed the failing step. The request rose at a ring_clk edge, the reset started 0.1 ns later, awaiting_config was high from 0.46 to 8.79 ns and no ring_clk edge came before 9.9 ns. The transfer ended without a capture and offset_i kept its old value. On the design awaiting_config stayed high, the ring side saw it at the next edge, and the refresh brought the new value 62 ns after the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run test=resets
+     - Before (commit d224400)
+     - After (commit c78d301)
+   * - design
+     - pass, 51,402 core cycles, 43 us
+     - pass at seeds 1 to 4, 63,483 core cycles, 53 us
+   * - hand-made mutant
+     - pass
+     - fail at seeds 1 to 4, lane 6 cycle 46847 or 46848
+   * - tool's mutant 109
+     - pass (lane-15)
+     - fail, lane 6 cycle 46847, and pass with no mutant on (+signoff_mutant=150)
+   * - wall time in sign-off's bench check
+     - 4.5 to 5.4 s (lane-15)
+     - 5.1 s
+
+The interface manual does not say when LANE_STATUS bit 2 rises relative to the refresh, and it bounds a status read only as a snapshot at most 20 ring_clk cycles old, so no test relies on the early rise of that bit. Note also that the manual lists the core copies of the configuration among what a core reset clears, while the RTL keeps the copy (a wide data register) and holds out_valid low until the refresh has replaced it. The two cannot be told apart at the ports of the design, and the stale copy is what the mutant shows. The mutant and coverage checks and gatesim were not run on this bench, so the partition's new control draw has not been scored.
