@@ -301,8 +301,11 @@ module dmx_tb;
     JITTER_ALTERNATE,
     JITTER_LENGTHENING,
     JITTER_LONG_RUNS,
-    JITTER_RUNS_18
+    JITTER_RUNS_18,
+    JITTER_STRETCH
   } jitter_t;
+
+  localparam int JITTER_KINDS = 7;
 
   longint lane_half_fs [LANES];
   longint lane_phase_fs [LANES];
@@ -313,6 +316,8 @@ module dmx_tb;
   int lane_pattern_lead [LANES];
   longint lane_pattern_side [LANES];
   bit lane_pattern_arm [LANES];
+  int lane_stretch_first [LANES];
+  int lane_stretch_last [LANES];
   int lane_hold [LANES];
   bit lane_stopped [LANES];
   int lane_restart_cycle [LANES];
@@ -396,6 +401,21 @@ module dmx_tb;
     return ((position / LONG_RUN_LAST) % 2 == 0) ? -side : side;
   endfunction
 
+  // lane edges are numbered from 1 at the first edge after a lock event. Edges lane_stretch_first to
+  // lane_stretch_last go to one side of core_clk and all others to the other side. There is no
+  // jitter before the event.
+  function automatic longint stretch_jitter(int lane, longint index);
+    longint edge_number;
+    longint side;
+    edge_number = index - lane_pattern_start[lane] + 1;
+    side = lane_pattern_side[lane] * lane_jitter_fs[lane];
+    if (edge_number < 1)
+      return 0;
+    if (edge_number >= lane_stretch_first[lane] && edge_number <= lane_stretch_last[lane])
+      return -side;
+    return side;
+  endfunction
+
   // the periodic patterns follow the edge's place on the lane's grid, so a stopped clock resumes
   // them in step
   function automatic longint jitter_at(int lane, longint index);
@@ -404,6 +424,8 @@ module dmx_tb;
         return lengthening_jitter(index, lane_jitter_fs[lane]);
       JITTER_LONG_RUNS:
         return long_run_jitter(lane, index);
+      JITTER_STRETCH:
+        return stretch_jitter(lane, index);
       JITTER_RUNS:
         return ((index / 16) % 2 == 0) ? -lane_jitter_fs[lane] : lane_jitter_fs[lane];
       JITTER_RUNS_18:
@@ -1739,8 +1761,9 @@ module dmx_tb;
   } lock_event_t;
 
   string lock_event_text [4] = '{"lane reset", "core reset", "lane clock restart", "core_clk restart"};
-  string jitter_text [6] = '{"random 8 ps", "runs of 16 at 15 ps", "alternating 15 ps", "runs of 2 to 17 at 15 ps",
-                             "runs of 17 to 31 at 15 ps", "runs of 18 at 15 ps"};
+  string jitter_text [JITTER_KINDS] = '{"random 8 ps", "runs of 16 at 15 ps", "alternating 15 ps", "runs of 2 to 17 at 15 ps",
+                                        "runs of 17 to 31 at 15 ps", "runs of 18 at 15 ps",
+                                        "one stretch of the other sample at 15 ps"};
 
   bit edge_watch;
   longint core_rise_fs;
@@ -1782,9 +1805,9 @@ module dmx_tb;
   bit block_armed [LANES];
   int block_first_cycle [LANES];
   int events_pending;
-  int relock_count [4][6];
-  int relock_missed [4][6];
-  int relock_worst [4][6];
+  int relock_count [4][JITTER_KINDS];
+  int relock_missed [4][JITTER_KINDS];
+  int relock_worst [4][JITTER_KINDS];
 
   function automatic void record_offset(int lane, longint offset);
     if (offset < edge_offset_min[lane])
@@ -1806,11 +1829,27 @@ module dmx_tb;
           record_offset(lane, lane_rise_fs[lane] - core_rise_fs);
   end
 
+  // the core_clk edge that samples each lane edge from a restart on, numbered as the integration
+  // notes number them. A lane edge earlier in time than a core_clk edge is sampled on that edge.
+  localparam int STRETCH_EDGES = 48;
+
+  bit stretch_watch [LANES];
+  int stretch_sampled [LANES][STRETCH_EDGES];
+
+  function automatic void record_sample(int lane);
+    int sample_edge;
+    sample_edge = core_cycle + 1 - lane_restart_cycle[lane];
+    if (sample_edge < STRETCH_EDGES)
+      stretch_sampled[lane][sample_edge]++;
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_edge
     always @(posedge lane_clk[lane]) begin
       lane_rise_fs[lane] = now_fs();
       if (edge_watch && lane_rise_fs[lane] - core_rise_fs < half_period_fs(core_period_nominal))
         record_offset(lane, lane_rise_fs[lane] - core_rise_fs);
+      if (stretch_watch[lane] && lane_restart_cycle[lane] >= 0)
+        record_sample(lane);
     end
   end
 
@@ -1845,6 +1884,10 @@ module dmx_tb;
   // raw_valid is not at the ports. On the released path out_valid rises after it by the bypass and
   // merge stages and the skew shifter's history words, and edges are counted as the integration
   // notes count them, the first after the event being edge 1.
+  function automatic int raw_valid_edge(int lane);
+    return relock_out_cycle[lane] - lane_path_latency(lane, PATH_RELEASE) - history_depth - relock_start_cycle[lane];
+  endfunction
+
   function automatic void judge_relock(int lane, lock_event_t lock_event);
     int relock_edge;
     if (relock_armed[lane]) begin
@@ -1854,7 +1897,7 @@ module dmx_tb;
                      lane, RELOCK_TIMEOUT, lock_event_text[lock_event], jitter_text[lane_jitter_kind[lane]]));
       return;
     end
-    relock_edge = relock_out_cycle[lane] - lane_path_latency(lane, PATH_RELEASE) - history_depth - relock_start_cycle[lane];
+    relock_edge = raw_valid_edge(lane);
     count_relock(lane, lock_event, relock_edge);
     if (relock_edge > RELOCK_EDGES_MAX)
       fail($sformatf("lane %0d: raw_valid first rose at edge %0d after a %s with %s jitter, later than edge %0d",
@@ -2076,12 +2119,96 @@ module dmx_tb;
     check_edge_watch(rate_name);
   endtask
 
+  // one stretch of the other sample after a lane clock restart
+
+  // the search as the documents give it. The first lane edge after the pause is sampled at edge 1
+  // and shown at edge 2, which loads the read pointer one entry behind, so d in the cycle after
+  // edge k is the number of lane edges sampled up to edge k - 1, less k - 2, and that cycle is good
+  // cycle k - 1. The lane locks at the end of the first good cycle with d = 1 from the 16th on, or of
+  // the 17th in a row without d = 1, and raw_valid rises one edge later. -1 means that the search
+  // would have been reloaded, which no stretch of one sample does.
+  function automatic int stretch_relock_edge(int lane);
+    int sampled;
+    int distance;
+    int misses;
+    bit seen_zero;
+    bit seen_two;
+    sampled = 0;
+    misses = 0;
+    seen_zero = 1'b0;
+    seen_two = 1'b0;
+    for (int cycle = 2; cycle < STRETCH_EDGES; cycle++) begin
+      sampled += stretch_sampled[lane][cycle - 1];
+      distance = sampled - (cycle - 2);
+      if (distance < 0 || distance > 2 || (distance == 0 && seen_two) || (distance == 2 && seen_zero))
+        return -1;
+      seen_zero |= distance == 0;
+      seen_two |= distance == 2;
+      misses = (distance == 1) ? 0 : misses + 1;
+      if ((cycle - 1 >= 16 && distance == 1) || misses == 17)
+        return cycle + 2;
+    end
+    return -1;
+  endfunction
+
+  // every lane restarts on one side of core_clk and moves to the other from lane edge 14 to 16 up
+  // to lane edge 19 to 28, so its search sees d = 1 and then the other sample over its 16th and
+  // 17th good cycles, and it must lock at the first d = 1 after the stretch. A stretch that ends at
+  // lane edge 19 or later leaves that edge the same for a load one edge late.
+  localparam int STRETCH_ROUNDS = 3;
+
+  task automatic stretch_restarts(string rate_name);
+    int expected;
+    int exact;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_jitter_kind[lane] = JITTER_STRETCH;
+      lane_jitter_fs[lane] = 15000;
+      lane_pattern_start[lane] = 64'sh7FFF_FFFF_FFFF_FFFF;
+    end
+
+    exact = 0;
+    for (int round = 0; round < STRETCH_ROUNDS; round++) begin
+      set_steady('1, 1'b0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_pattern_side[lane] = (random32() % 2 == 0) ? -1 : 1;
+        lane_stretch_first[lane] = random_range(14, 16);
+        lane_stretch_last[lane] = lane_stretch_first[lane] + random_range(3, 12);
+        if (lane_stretch_last[lane] < 19)
+          lane_stretch_last[lane] = 19;
+        for (int edge_number = 0; edge_number < STRETCH_EDGES; edge_number++)
+          stretch_sampled[lane][edge_number] = 0;
+        stretch_watch[lane] = 1'b1;
+        arm_relock(lane);
+        lane_restart_cycle[lane] = -1;
+        lane_hold[lane] = random_range(6, 12);
+        lane_pattern_arm[lane] = 1'b1;
+        slips_expected[lane]++;
+      end
+      judge_all(LOCK_LANE_RESTART, "a lane clock restart with one stretch of the other sample");
+
+      // a missed relock has been failed already and leaves relock_out_cycle before the restart
+      for (int lane = 0; lane < LANES; lane++) begin
+        stretch_watch[lane] = 1'b0;
+        if (relock_out_cycle[lane] < relock_start_cycle[lane])
+          continue;
+        expected = stretch_relock_edge(lane);
+        if (raw_valid_edge(lane) == expected)
+          exact++;
+        else
+          fail($sformatf("lane %0d: raw_valid first rose at edge %0d after a lane clock restart with the other sample over lane edges %0d to %0d, expected edge %0d",
+                         lane, raw_valid_edge(lane), lane_stretch_first[lane], lane_stretch_last[lane], expected));
+      end
+    end
+    $display("%s lane clock restarts with one stretch of the other sample: %0d of %0d relocks at the expected edge",
+             rate_name, exact, STRETCH_ROUNDS * LANES);
+  endtask
+
   // lanes 0, 3 and 6 take random jitter, 1, 4 and 7 runs of 16, 2 and 5 alternating, and even lanes
   // rise after core_clk, odd lanes before it. A relock may land on the other read point of a
   // coincident phase, so steady waits until the drain no longer carries words from before the event.
   task automatic coincident_jitter(string rate_name, real period, int rounds, int core_rounds);
     for (int lock_event = 0; lock_event < 4; lock_event++)
-      for (int kind = 0; kind < 6; kind++) begin
+      for (int kind = 0; kind < JITTER_KINDS; kind++) begin
         relock_count[lock_event][kind] = 0;
         relock_missed[lock_event][kind] = 0;
         relock_worst[lock_event][kind] = 0;
@@ -2235,9 +2362,10 @@ module dmx_tb;
 
     long_run_events(rate_name, period, rounds, core_rounds);
     runs_18_events(rate_name, period);
+    stretch_restarts(rate_name);
 
     for (int lock_event = 0; lock_event < 4; lock_event++)
-      for (int kind = 0; kind < 6; kind++) begin
+      for (int kind = 0; kind < JITTER_KINDS; kind++) begin
         if (relock_count[lock_event][kind] + relock_missed[lock_event][kind] == 0)
           continue;
         if (lock_event == LOCK_CORE_RESET)
