@@ -469,3 +469,50 @@ The relock figures were read again for the integration notes with a probe of eac
 A search on a stale sample now locks in its 17th cycle, one edge sooner than the old reload and lock at the next d = 1, so the table's rows became 21 to 23 after a lane reset and 19 to 21 after a core_clk pause, each with one edge for a missed reset synchronizer edge or a late sample. Under jitter a clean search loaded at edge E locks at the latest in its 32nd cycle (a last d = 1 in the 15th, then 17 cycles of the other sample), raw_valid at E + 33 against E + 17. A stale search that a distance outside the window replaces by E + 17 instead of locking adds 16 more, so the bound is 23 + 16 + 16 = 55 for stretches of any length, and RELOCK_EDGES_MAX follows it (commit 41fe763). The phase run's latest relock at seeds 1 to 12 is edge 51. A scratch model of the search alone (the RTL's distance, count, miss count and seen flags in a short Python script, every sequence of early and late samples after a load) gives the latest lock in cycle 32 after a clean load, in cycle 49 after a load one entry off either way, and in cycle 33 after one further off, whose first distance is outside the window. With the rising limit the same model finds a sequence that never locks after any load.
 
 The phase run grows from 29,984 to 36,048 core cycles at seed 1, and from 2.7 s to 3.2 s alone on this machine. The ten runs took 44 s in sign-off's bench check before the change (145 s in all) and 55 s after it (187 s), with other jobs on the machine during both. Since the workload run, which did not change, went from 26.6 s to 34.6 s between the two, most of the difference is load. Coverage, mutants and gatesim were not run. The mutant draw of the new miss count is therefore unknown, and the partition with this buffer has not been laid out or signed off. No run builds the bound's worst case (a stale search replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), and none applies jitter during a rate switch.
+
+Bench-14: survivor 100, the miss count's clear at d = 1
+-------------------------------------------------------
+
+The top's mutant check at commit d224400 left a new survivor in the control draw::
+
+    survivor 100 (control): rtl/lane/dmx_lane_elastic_buffer.sv:138: u_lane7.u_elastic_buffer.distance_one
+    stuck at 0 in 'locked || distance_one', in the logic of u_lane7.u_elastic_buffer.miss_count
+
+In sign-off's mutated top the term becomes ``(distance == 1) & ~on[100]`` and feeds nothing but the clear of miss_count. With it stuck, miss_count counts every good cycle since the load, not the cycles since the last d = 1, so it reaches 16 in the 17th good cycle whatever came before. A search that has seen d = 1 before its 16th good cycle and then the other sample in its 16th and 17th loads the pointer and locks in the 17th. The documented rule (specification, Elastic buffer) waits for the next d = 1, or for 17 cycles without d = 1 after the last one. The load puts the pointer on the read point of the other sample, so the lock still lands on a read point and only the relock edge moves, always earlier. The phase run held each relock only to the bound of edge 55, which an early lock cannot break. A copy of the buffer with the clear written as ``else if (locked)`` on every lane passed the old phase run at seed 1, with the worst relock after a lane reset in runs of 17 to 31 edges at edge 22 instead of 37.
+
+The phase run now ends at each rate with three rounds of lane clock restarts (6 to 12 edges held) on all eight lanes. From the first edge after the pause each lane sits 12 to 18 ps on one side of core_clk's edge, except for lane edges 14 to 16 up to lane edges 19 to 28, which sit on the other side. The search then sees d = 1 up to its 12th to 15th good cycle and the other sample across its 16th and 17th. The bench records which core_clk edge samples each lane edge (a lane edge earlier in time is sampled on that edge) and applies the documented rule to the resulting d. The load at edge 2 after the restart comes from the integration notes (Reset sequence): the advance at the lane's first rising edge is sampled at edge 1 and shown at edge 2, which loads the pointer, and raw_valid rises at edge 19 without jitter. The lane must lock at the end of the first good cycle with d = 1 from the 16th on, and the raw_valid edge read from out_valid on the released path must be the next one. Every stretch ends at lane edge 19 or later, so a load one edge late (the late sample that the integration notes allow for) would give the same expected edge.
+
+The test was first run on scratch builds of the bench under the build folder: the RTL, the hand-made copy above, and sign-off's own mutated top (rtl27.sv, nets.v and mutated.v from the draw's folder) with the mutant selected by plusarg::
+
+    obj/bench +verilator+seed+1 +test=phase +period_ns=0.8333                       (hand-made copy)
+    BENCH FAIL at 26271.657 ns: lane 0: raw_valid first rose at edge 20 after a lane clock restart with the other sample over lane edges 15 to 22, expected edge 26
+
+    obj/bench +verilator+seed+1 +verilator+rand+reset+1 +test=phase +period_ns=0.8333 +signoff_mutant=100
+    BENCH FAIL at 26398.319 ns: lane 7: raw_valid first rose at edge 20 after a lane clock restart with the other sample over lane edges 15 to 24, expected edge 27
+
+    signoff run signoff/dmx_top.toml --only bench --out build/bench/mut100 -j 6
+    PASS  bench        24 of 24 items passed, 177 s
+            note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build (phase run)
+     - Bench of d224400
+     - Bench of this change
+   * - RTL
+     - pass
+     - pass, 48 of 48 relocks at the expected edge at each of seeds 1 to 6
+   * - hand-made copy, every lane
+     - pass
+     - fail, 144 of 144 relocks at edge 20 against 22 to 32 at seeds 1 to 3 (errors lifted)
+   * - mutated top, survivor 100 (lane 7)
+     - survived in the mutant check
+     - fail at the first round
+   * - mutated top, no mutant and survivors 25, 27, 93, 98, 106 and 109 from all ones
+     - pass in the mutant check
+     - pass
+
+The other survivors of the draw pass the new check too. The bench reaches no signal inside dut, so the check works on the flattened top as on the RTL. The phase run grows from 36,048 to 36,916 core cycles at seed 1 (3.1 s to 3.3 s alone). In the sign-off run above it took 3.3 s and the workload run 28.6 s.
+
+The documents pin the expected edge for this case. The interface manual's state table says that a search locks at the first d = 1 "once 16 consecutive cycles have had every word good", which could be read as starting with the 17th cycle, where the specification and the integration notes say from the 16th on. Every stretch covers both cycles, so the expected edge does not depend on the reading, and no document was changed. The documents do not say how a simulation without delays orders a lane edge and a core_clk edge in one time step, which is why the lanes keep 12 ps or more from core_clk here. Mutants, coverage and gatesim were not run, and the hand-made copy and the mutated top were run only on the phase run.
