@@ -186,4 +186,4 @@ The plan was reviewed before design work by working concrete cases through it an
      - The lock search took d = 1 only in its first and its 16th cycle. At a phase where lane_clk's edges fall 1 to 3 ps from core_clk's, jitter decides whether the pointer synchronizer takes each step an edge early or late. With alternating early and late edges the first cycle never showed d = 1, and with runs of 16 edges of one sample the 16th never did, so after most lock events the lane did not relock within 400 cycles. Under random jitter of 8 ps it relocked as late as edge 140, against 18 to 23 in the integration notes. A search that only loaded the pointer again after 17 to 31 cycles without d = 1, with that limit rising at each load, never relocked under runs of one sample that lengthened in step with the limit, and relocked at edge 59 after a lane reset in runs of 18.
      - serious
      - Every cycle takes any distance in {0, 1, 2}, and the lane locks at the first cycle with d = 1 once 16 good cycles have passed, so it locks on the read point on an early or a late sample. A search that sees no d = 1 for 17 good cycles (a stale start, a writer that moved by one entry, or jitter that holds the other sample) loads the pointer with that cycle's sample and locks in that cycle, on the read point of that sample. Distances of both 0 and 2 since one load load the pointer again in SEARCH and slip the lane when it is LOCKED. A lane under such jitter relocks by edge 55, whatever the lengths of its stretches of one sample (integration notes, Reset sequence).
-     - phase run (every lane 1 to 3 ps from core_clk under random, runs-of-16 and alternating jitter, four kinds of lock event at random points, each kind of lock event followed by runs of 17 to 31 edges, and lane resets ending at each edge of runs of 18, relock edge and read point checked; fails on the buffers before each change), clockmux run (row U's rate switches), and a scratch model of the buffer alone with runs of 16, 17, 24 and 40 edges
+     - phase run (every lane 1 to 3 ps from core_clk under random, runs-of-16 and alternating jitter, four kinds of lock event at random points, each kind of lock event followed by runs of 17 to 31 edges, and lane resets ending at each edge of runs of 18, relock edge and read point checked, and lane clock restarts into one stretch of the other sample across the 16th and 17th good cycles, relock edge checked exactly; fails on the buffers before each change), clockmux run (row U's rate switches), and a scratch model of the buffer alone with runs of 16, 17, 24 and 40 edges

@@ -720,8 +720,8 @@ The specification and a reference model come before the RTL. The top-level testb
      - sustained traffic on all lanes, 200 path switches per lane
      - no sample lost or repeated, prints FIGURE lane_gsps (minimum over lanes, output samples per ns, at least 19.2) and FIGURE release_latency_cycles (maximum over lanes and phases, at most 11), gives the activity for power
    * - phase_sweep
-     - each lane's clock phase swept against core_clk in eighths of a cycle, with jitter near coincident edges, and at each phase a lane reset, a lane clock restart, a core reset at its minimum length, clk_rst_n alone (pauses of 8, 9 and 15 core cycles), and a core reset released 95 ps before the last core_clk edge ahead of a clk_rst_n. Then every lane 1 to 3 ps from core_clk's edges, locked with no jitter on an early (odd lanes) or a late sample (even lanes) before the jitter starts, under random jitter of 8 ps, runs of 16 edges 15 ps early and 16 late, or alternating edges 15 ps early and late, with the same lock events at random points, in fullrate and gbd12, and a lane clock restart under runs that lengthen from 2 to 17 edges. Then each kind of lock event followed by 4 to 18 edges on one side and runs of 17, 18 and so on up to 31 edges on alternate sides, and 12-cycle lane resets in runs of 18 edges, ending before each edge of their period in turn
-     - data, lock at every phase, after each lock event a released latency of 9 to 10 cycles (the read point), latency by the counting rule. Under jitter, the lane edges' offset from core_clk's on both sides, no slip when a lane locked on one sample meets the other, every lane's relock edge against the integration notes' bound, and its read point
+     - each lane's clock phase swept against core_clk in eighths of a cycle, with jitter near coincident edges, and at each phase a lane reset, a lane clock restart, a core reset at its minimum length, clk_rst_n alone (pauses of 8, 9 and 15 core cycles), and a core reset released 95 ps before the last core_clk edge ahead of a clk_rst_n. Then every lane 1 to 3 ps from core_clk's edges, locked with no jitter on an early (odd lanes) or a late sample (even lanes) before the jitter starts, under random jitter of 8 ps, runs of 16 edges 15 ps early and 16 late, or alternating edges 15 ps early and late, with the same lock events at random points, in fullrate and gbd12, and a lane clock restart under runs that lengthen from 2 to 17 edges. Then each kind of lock event followed by 4 to 18 edges on one side and runs of 17, 18 and so on up to 31 edges on alternate sides, and 12-cycle lane resets in runs of 18 edges, ending before each edge of their period in turn. Last, lane clock restarts whose edges sit 12 to 18 ps on one side of core_clk and cross to the other side for a few edges around the 16th and 17th cycles of the search
+     - data, lock at every phase, after each lock event a released latency of 9 to 10 cycles (the read point), latency by the counting rule. Under jitter, the lane edges' offset from core_clk's on both sides, no slip when a lane locked on one sample meets the other, every lane's relock edge against the integration notes' bound, and its read point. After the last restarts, the relock edge equal to the one that the lock rule gives for the observed order of lane and core_clk edges
    * - corrections
      - skew shift over its range on both sides, offsets, random gains, then on both rails op 1 and op 2 with every a against b = 0 and every b against a = 0
      - bypass words against the model, saturation, history validity
