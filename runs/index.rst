@@ -198,6 +198,16 @@ Every run below was made on this machine from the commit that its record names, 
      - 0
      - 0
      - 3,669
+   * - lane-15
+     - dmx_lane, the lock in the 17th good cycle without d = 1 (review row V's lengthening runs of jitter, commit 4ff5d0d)
+     - sign-off, SIGNOFF PASS (26 passed) at commit 1b50be1
+     - +3.2 (FF)
+     - 0
+     - −
+     - +7.1
+     - 0
+     - 0
+     - 3,671
    * - top-2
      - dmx_top, partition model from its clock tree stage
      - clock tree (three runs, none converged)
@@ -542,7 +552,7 @@ Every run below was made on this machine from the commit that its record names, 
      - 11,660 (placed)
    * - top-35
      - dmx_top, top-34 built again from an empty build folder (commit 16460e8), lane-14's views rebuilt
-     - global route with no overflow; repair rounds and detailed route running at this record
+     - global route with no overflow and three repair rounds (−176.4 at SS, −175.9 at FF after them); detailed route stopped after half a minute; build folder lost
      - −214.6 after the tree, −180.5 at global route before repair (an SRAM write-data input)
      - −108,556 at global route
      - −

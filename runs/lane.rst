@@ -498,3 +498,53 @@ The bench of bench-11 (runs/bench.rst) was merged at commit f7d12c6, and the who
     mutants  | 28 of 30 caught, 19 of 20 in control logic (survivors 13, 29 and 94)
     coverage | 99.183 % of lines, 98.013 % of branches
     SIGNOFF PASS dmx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Run lane-15
+-----------
+
+Run lane-15 is the partition with the elastic buffer of commit 4ff5d0d (review row V's lengthening runs of jitter): a search that sees no d = 1 in 17 consecutive good cycles loads the pointer with that cycle's sample and locks, and the miss limit is a constant 17 (runs/bench.rst, bench-12). The flow and constraints are lane-14's. It ran from synthesis at 06:26 to its views at 07:36, on four threads and eight in routing, beside the top's synthesis. Synthesis gave 22,874 cells (lane-14: 22,862). The global route stage ended after its first repair round, and the detailed route left no violation::
+
+    global route fullrate SS setup wns -43.1 tns -7778.2 hold wns 31.3 ps
+    after repair round 1 fullrate SS setup wns 2.8 tns 0.0 hold wns 31.5 ps
+    after repair round 1 fullrate FF setup wns 8.0 tns 0.0 hold wns 9.9 ps
+    detailed route violations: 0
+    after eco fullrate FF setup wns 3.2 tns 0.0 hold wns 5.9 ps
+    fullrate SS setup wns 12.3 tns 0.0 hold wns 26.5 ps      (final report)
+    fullrate FF setup wns 3.2 tns 0.0 hold wns 7.6 ps
+
+Commit ede8863 changed the top's number of repair rounds, whose setting is also among the partition's route stamps, so the views' make ran the partition's global route, detailed route, ECO and finish again from the same tree database (07:05 to 07:35). They came out with the same reports and final figures, and the views were written from that second pass.
+
+The whole sign-off (commit 1b50be1's configuration, with bench-12 merged; eight jobs, 34 minutes beside the top's placement, --record) passed::
+
+    setup_slack_ns=0.003206 hold_slack_ns=0.007118 power_mw=21.788 cell_area_um2=3670.6 wire_length_um=1.5218e+05
+    drop/VDD | 0.25229 % (at most 0.5), drop/VSS | 0.25986 %
+    mutants  | 28 of 30 caught, 18 of 20 in control logic (survivors 13, 29; 94, 109)
+    coverage | 99.171 % of lines, 98.649 % of branches
+    SIGNOFF PASS dmx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The mutant draw follows the RTL, so the change to the elastic buffer drew a new set. Survivors 13, 29 and 94 are lane-14's (ring reset synchronizer, status crossing). Survivor 109 is new: it clears u_ring_node.awaiting_config one core cycle after every core reset, whether or not the configuration has arrived, so the configuration crossing's refresh request after a core reset lasts about one reset length. The resets run's core resets always met a ring_clk edge inside it. Bench-13 adds core resets that fall between two 10 ns ring_clk edges across a transfer, which the mutant fails (runs/bench.rst). The mutant check has not been run again on that bench. The bench's simulations took 52 s in all, over sign-off's 40 s note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-14
+     - lane-15
+   * - cells after synthesis
+     - 22,862
+     - 22,874
+   * - setup at FF, sign-off (ps)
+     - +3.1
+     - +3.2
+   * - hold, sign-off (ps)
+     - +7.3
+     - +7.1
+   * - power, TT fullrate (mW)
+     - 21.75
+     - 21.79
+   * - static drop VDD / VSS
+     - 0.270% / 0.200%
+     - 0.252% / 0.260%
+   * - mutants caught, main / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 18 of 20

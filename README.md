@@ -10,15 +10,15 @@ Each figure names the run that made it, and runs/index.rst names each run's comm
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, dmx_lane, repaired RTL | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (lane-13 before review row V: 26) | lane-14, sign-off |
-| Setup, all modes, SS, 5% OCV, dmx_lane | 0 ps | +3.1 ps (fullrate at FF, a converter capture, the worst mode and corner); +13.5 ps at SS | lane-14, sign-off |
-| Hold, all modes and corners, dmx_lane | 0 ps | +7.3 ps (shift, SS) | lane-14, sign-off |
-| Slew, capacitance and fanout, dmx_lane | Liberty and SDC limits, 320 ps slew | passes (worst slew 277.3 ps at SS) | lane-14, sign-off |
-| Static IR drop, dmx_lane | 0.5% | 0.270% VDD, 0.200% VSS | lane-14, sign-off |
-| Power, dmx_lane, workload | | 21.75 mW (TT, fullrate) | lane-14, sign-off |
-| Routing, DRC and LVS, dmx_lane | clean | 0 router violations, DRC and LVS pass (metal traced to the cells' pins) | lane-14, sign-off |
+| Sign-off, dmx_lane, repaired RTL | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed (lane-14, before the lock in the 17th good cycle: 26) | lane-15, sign-off |
+| Setup, all modes, SS, 5% OCV, dmx_lane | 0 ps | +3.2 ps (fullrate at FF, a converter capture, the worst mode and corner); +12.2 ps at SS | lane-15, sign-off |
+| Hold, all modes and corners, dmx_lane | 0 ps | +7.1 ps (shift, FF, a scan input) | lane-15, sign-off |
+| Slew, capacitance and fanout, dmx_lane | Liberty and SDC limits, 320 ps slew | passes (worst slew 267.7 ps at SS) | lane-15, sign-off |
+| Static IR drop, dmx_lane | 0.5% | 0.252% VDD, 0.260% VSS | lane-15, sign-off |
+| Power, dmx_lane, workload | | 21.79 mW (TT, fullrate) | lane-15, sign-off |
+| Routing, DRC and LVS, dmx_lane | clean | 0 router violations, DRC and LVS pass (metal traced to the cells' pins) | lane-15, sign-off |
 | Elastic buffer crossing bounds, dmx_lane | pointer half a period, entries one period | pointer 112.6 ps (slack 289.9 ps), entries 463.1 ps (slack 339.9 ps) at SS | lane-12, own timing session |
-| Clocks inside dmx_lane | | skew 22.7 ps, latency up to 176.2 ps (scan_clk at SS), clock slew 31.9 ps, port skew 14.7 ps | lane-14, sign-off |
+| Clocks inside dmx_lane | | skew 22.2 ps, latency 167.9 ps (scan_clk at SS), clock slew 36.3 ps, port skew 14.1 ps | lane-15, sign-off |
 | Setup, fullrate, SS, dmx_top | 0 ps | −229.6 ps after the clock tree, on placement parasitics; −239.4 ps flat | top-4 (cts-4), flat check on cts-4 |
 | Setup, fullrate, SS, dmx_top, new pin plan | 0 ps | −173.0 ps after the clock tree, on placement parasitics | top-5 |
 | Setup, fullrate, SS, dmx_top, SRAM enables unshared | 0 ps | −148.2 ps after the clock tree, on placement parasitics, all on review row E's paths (lane 7's converter inputs, lanes 0 and 1's outputs) | top-8 |
@@ -80,7 +80,7 @@ Each figure names the run that made it, and runs/index.rst names each run's comm
 | Flat timing, routed top with the routed partition | 0 ps | setup −76.5 ps at SS (lane 1's outputs, row E), −42.4 ps at FF (lane 7's converter input); hold −7.7 ps at FF (11 endpoints, a scan link between return registers), −12.0 ps in shift at FF (scan_in[79]), as sign-off read them, once the check refers the port budgets to the top's own registers as sign-off does (before: −88.2 ps setup, −23.3 ps hold on 278 return inputs, runs/top.rst) | top-27, check-flat-timing (commit of 2026-12-26) |
 | core_clk skew and insertion, flat, routed | 100 ps, 595 ps | 638.3 ps insertion at SS in fullrate (an SRAM clock pin, row I), 303.4 ps skew in shift (top-23: 730.4 and 379.3 ps) | top-27, check-clock-tree |
 | lane_clk skew and insertion, flat, routed | 80 ps, 350 ps | skew 18.0 to 35.3 ps; insertion 163.4 to 330.0 ps on lanes 0 to 3, 352.8 ps on lane 4, 419.9 to 527.3 ps on lanes 5 to 7 (row E; top-23: lanes 0 to 4 passed) | top-27, check-clock-tree |
-| Cell count, dmx_lane | 24,000 planned | 22,862 after synthesis (5% under) | lane-14 |
+| Cell count, dmx_lane | 24,000 planned | 22,874 after synthesis (5% under) | lane-15 |
 | Cell count, dmx_top own | 16,000 planned | 43,830 after synthesis (2.7 times) | top-1 |
 | Static IR drop, dmx_top | 2.5% | 4.40% VDD, 10.28% VSS, fed at the specification's 1,000 points | top-8s (scratch) |
 | DRC, routing, LVS, dmx_top | clean | LVS passes (metal traced to the pins); routing: no open or short, 20 M4 spacing violations at abutted SRAMs; drc not run | top-8s (scratch) |
@@ -115,10 +115,10 @@ Each item below is also a row of signoff/pending, a row of the review table or a
 
 - The top is not signed off. Run top-35, the top with every repair on lane-14's views (top-34 built again after its machine was lost), has no routed result yet: its global route has no overflow, its repair rounds ended at −176.4 ps at SS and −175.9 ps at FF, and its detailed route has not run (runs/top.rst, Run top-35). The last routed top, run top-31, is routed with no router violation through its ECO to GDS, and its sign-off failed with 21 checks passed (signoff/pending): setup −15.4 ps at SS on lane 5's return inputs and −26.7 ps at FF on lane 6's converter input, outputs −52.8 ps on lane 6 (row E), hold −7.6 ps at FF on a scan link in lane 5's block buffer, and 4 slew pins up to 348.3 ps. Its gatesim failure (a 0 ps pulse inside the power-up clk_rst_n, judged by the bench) and its IR drop (2.58% and 2.86%, with the M6 pair 2.16 um off the partitions' pin middle) are traced and mended for the next routed top, and its sdc, exceptions, clocks and constrained checks, which ended in ERROR on a 60-minute audit session, now run with patience 3. Top-29's sign-off (the RTL before the repairs) had 26 checks passed, among them hold in every mode and corner and ir.
 - Review row R: from commit 1c45fe2 the north and east ports are timed against north_clk and east_clk, the clocks generated on the ports, in fullrate and gbd12, and the forwarded clock gates stand beside their pins. Shift mode keeps core_clk's mean, because test_mode holds the gates' test enable at 1 and the timer passes no rising edge through them. The flow's two-corner sessions cannot use the generated clocks (the timer gives them one corner's latency at every corner) and count the ports from core_clk at the pin driving each forwarded port, with 80 ps and 70 ps more on the output delays. Measured on top-32's tree against one-corner sessions, that stand-in is up to 110 ps pessimistic in setup, and at FF it reads hold on cmp_blk −7.2 ps where the generated clock reads +4.8 ps (runs/top.rst). No routed top has been signed off with these constraints. The locked limits now count cmp_* and out_* against those pins in fullrate and gbd12 and against core_clk's mean in shift, as the constraints do.
-- The testbench's runs take more than sign-off's 40 s: 64 s in all in the CI run on commit f7d12c6, 63 s in the partition's sign-off with the top's placement beside it, and 73 s beside the top's global route and a partition sign-off (bench-11). Sign-off notes that this slows gatesim and mutants; no check fails on it.
-- Weaknesses found in the repairs and not mended: the forward-gates check accepts any register behind buffers and inverters at a gate's enable (not only forward_enable) and does not check that the gate's clock comes from the core_clk tree; the clockmux run's rate switches with late lane clocks apply no lane clock jitter, and the lock under jitter at a coincident phase is tested by the phase run for lock events other than rate switches; no run builds the worst case of the relock bound at a coincident phase (a search on a stale sample replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), so the bound of edge 55 rests on its derivation and a scratch model of the search, and the phase run's latest relock is edge 51; raw_data's partition budget (50% output delay) gives the whole half-cycle path to the partition and leaves the top's wire none (specification, Port budgets); the 450-cycle hold keeps out_valid low for at least 450 core cycles after every core reset; clk_rst_n's 4-cycle minimum for running sources is met with no margin when the new falling-edge synchronizer's first stage goes metastable; a running scan_clk is cleared by its own branch about 10 ns before the ring_clk count can act, which holds only while ring_clk is no faster than 100 MHz; the stale-return test passes with any hold above about 396 cycles; the resets run judges ring_req_ready and ring_rsp_valid from the second ring_clk edge with ring_rst_n low, where the interface manual says the first.
+- The testbench's runs take more than sign-off's 40 s: 51 s in all in a CI run of .ci/run on commit d224400 (bench-12), 52 s in lane-15's sign-off beside the top's placement, and 59 s with bench-13's resets beside the top's global route. Sign-off notes that this slows gatesim and mutants; no check fails on it.
+- Weaknesses found in the repairs and not mended: the forward-gates check accepts any register behind buffers and inverters at a gate's enable (not only forward_enable) and does not check that the gate's clock comes from the core_clk tree; the clockmux run's rate switches with late lane clocks apply no lane clock jitter, and the lock under jitter at a coincident phase is tested by the phase run for lock events other than rate switches; no run builds the worst case of the relock bound at a coincident phase (a search on a stale sample replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), so the bound of edge 55 rests on its derivation and a scratch model of the search, and the phase run's latest relock is edge 51; raw_data's partition budget (50% output delay) gives the whole half-cycle path to the partition and leaves the top's wire none (specification, Port budgets); the 450-cycle hold keeps out_valid low for at least 450 core cycles after every core reset; clk_rst_n's 4-cycle minimum for running sources is met with no margin when the new falling-edge synchronizer's first stage goes metastable; a running scan_clk is cleared by its own branch about 10 ns before the ring_clk count can act, which holds only while ring_clk is no faster than 100 MHz; the stale-return test passes with any hold above about 396 cycles; the resets run judges ring_req_ready and ring_rsp_valid from the second ring_clk edge with ring_rst_n low, where the interface manual says the first. The interface manual says that a core reset clears the core copies of the configuration, while the RTL keeps the copy (an unreset register) and holds out_valid low until the refresh has brought the ring node's values across; no documented port tells the two apart (bench-13). The global route stage reads overflow from the router's congestion report, which FastRoute writes only when overflow is left, so a missing report counts as no overflow; a trial of the router's -use_cugr option on top-36's tree left 21,629 units and wrote no report, and the flow does not use that option (runs/top.rst, Run top-36).
 - Review row E (serious): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Every remaining setup miss of top-27 is one of these paths, and of top-29 all but the return inputs behind the routed repair's hold cells. A probe of the partitions' clock chains on top-28 found room for about three BUFx4 stages less on lane 1's core_clk pin (its launched hold +47.0 ps at FF) and two on lane 0's, which would move their outputs' setup by about as much; it needs a plan for the partitions' scan_clk pins, which hang on the same chain, and a new tree and route (runs/top.rst). On top-27's global route the long nets between repeaters on them that routed on M2 in the band between the partition row and the SRAM field, whose M6 carries lanes 4, 2 and 3's buses, took up to 183 ps each (runs/top.rst). Lane clock insertion on lanes 4 to 7 (352.8 to 527.3 ps against 350 ps) fails for the same distance. Moving the capture point or the output register changes the plan's latency budget.
-- RTL freeze was declared at commit 3930345, after review rows K and L. Seven faults found after it (review rows M to S, five in the RTL and two weak constraints) and four more in their first fixes (row T) were repaired in the RTL, the testbench and the constraints through commit 804a001, which is the RTL now frozen: the elastic buffer's lock point after every lock event, a pause of core_clk that the lanes did not see (the clock mux now drives a restart flag, core_restart, to every partition), the skew shift's history after a change of side, path requests judged on stale returns after a core reset (held for 450 cycles), and a clock mux that cut core_clk pulses short at clk_rst_n and could not leave a source stopped high (each branch is now cleared on its own falling edge, and a stopped source after eight ring_clk cycles of clk_rst_n). Each has a test that failed before its repair (runs/bench.rst, bench-8). The repairs were taken through a new run of both levels, not an ECO of the frozen layout, so no ECO script or patch belongs to them. Review row U, found later (a lane could lock at d = 0 when its lane clock changed rate during the lock count after a rate switch), was repaired at commit c2531de with its test in the clockmux run (bench-9). Row V (lanes at a coincident phase relocked late or never under lane clock jitter, because the repairs of rows M and U tied the lock to d = 1 in two fixed cycles) replaces both repairs with one rule at commit aeaf51f, with its test in the phase run (bench-10), and is taken through lane-14 and top-35 (top-34 was lost with its machine). Review row E stays open as a plan item.
+- RTL freeze was declared at commit 3930345, after review rows K and L. Seven faults found after it (review rows M to S, five in the RTL and two weak constraints) and four more in their first fixes (row T) were repaired in the RTL, the testbench and the constraints through commit 804a001, which is the RTL now frozen: the elastic buffer's lock point after every lock event, a pause of core_clk that the lanes did not see (the clock mux now drives a restart flag, core_restart, to every partition), the skew shift's history after a change of side, path requests judged on stale returns after a core reset (held for 450 cycles), and a clock mux that cut core_clk pulses short at clk_rst_n and could not leave a source stopped high (each branch is now cleared on its own falling edge, and a stopped source after eight ring_clk cycles of clk_rst_n). Each has a test that failed before its repair (runs/bench.rst, bench-8). The repairs were taken through a new run of both levels, not an ECO of the frozen layout, so no ECO script or patch belongs to them. Review row U, found later (a lane could lock at d = 0 when its lane clock changed rate during the lock count after a rate switch), was repaired at commit c2531de with its test in the clockmux run (bench-9). Row V (lanes at a coincident phase relocked late or never under lane clock jitter, because the repairs of rows M and U tied the lock to d = 1 in two fixed cycles) replaces both repairs with one rule at commit aeaf51f, with its test in the phase run (bench-10), and was taken through lane-14 and top-35 (top-34 was lost with its machine). That rule still missed one case: runs of jitter that lengthened with its rising miss limit put every reload on the last cycle of a run, and the lane never relocked. At commit 4ff5d0d a search that sees no d = 1 in 17 consecutive good cycles loads the pointer and locks in that cycle, with its tests in the phase run (bench-12), and is taken through lane-15 and top-36. Review row E stays open as a plan item.
 - Review row I: the falling edge of core_clk still lags its rising edge at SS after the inverter trunk; run top-18 clocks the SRAMs later instead (CTS_MACRO_DELAY): after its tree, 563 of 1,785 violating endpoints were SRAM inputs (top-13: 7,427 of 7,912; placement parasitics, scan enable free).
 - The compensator port registers' clock (review rows H and I): 25 of 4,128 outside the 41.7 ps window at SS in top-29's sign-off (49.2 ps; top-27: 118, 66.3 ps), after the routed repair stage's 139 leaf moves; 23 fall outside at TT and at FF, where top-27 had 2 and 1, so some moves overshoot by about a stage. The routed ECO rounds of branch s10-eco, which routed incrementally, stopped on DRT-1231; the stage routes every net again instead (runs/top.rst).
 - IR drop at the top (review row 12): 1.62% VDD and 1.71% VSS against 2.5% in top-29's sign-off with the M6 pair centred on the partitions' pin middles (commit 902baed) and feed points every 20 um; 2.58% and 2.86% in top-31's, whose taller partition (lane-12) had moved that middle by 2.16 um. The pair is centred again and the power grid stage checks it (commit dbb460a); not yet measured on a routed top.
