@@ -560,5 +560,15 @@ Every run below was made on this machine from the commit that its record names, 
      - 0
      - −
      - 11,660 (placed)
+   * - top-36
+     - dmx_top, every repair on lane-15's views (commit 4ff5d0d's RTL, commit ede8863's flow)
+     - global route with no overflow, before its repair round; build folder lost during the round
+     - −196.8 after the tree, −137.7 at global route before repair (an SRAM write-data input)
+     - −47,582 at global route
+     - −
+     - −13.6 at global route
+     - 0
+     - −
+     - 11,534 (placed)
 
 Records: lane.rst (the partition from first placement to the routed layout), top.rst (the top's placements, clock trees and first global route), bench.rst (the testbench and the sign-off function checks).
