@@ -208,6 +208,16 @@ Every run below was made on this machine from the commit that its record names, 
      - 0
      - 0
      - 3,671
+   * - lane-15 (rebuilt)
+     - dmx_lane, lane-15 built again from an empty build folder at commit bc4679c
+     - sign-off, SIGNOFF PASS (26 passed) at commit bc4679c, mutants 28 of 30 and 19 of 20
+     - +3.2 (FF)
+     - 0
+     - −
+     - +7.1
+     - 0
+     - 0
+     - 3,671
    * - top-2
      - dmx_top, partition model from its clock tree stage
      - clock tree (three runs, none converged)

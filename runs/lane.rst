@@ -548,3 +548,10 @@ The mutant draw follows the RTL, so the change to the elastic buffer drew a new 
    * - mutants caught, main / control
      - 28 of 30 / 19 of 20
      - 28 of 30 / 18 of 20
+
+Lane-15 rebuilt, and signed off on bench-13 and bench-14
+---------------------------------------------------------
+
+The machine of the session of 2026-12-28 (evening) started with an empty build folder, so lane-15 was built again from synthesis at commit bc4679c (the same RTL, flow and constraints as lane-15), on four threads (eight in routing), in 27 minutes (22:20 to 22:47). Every flow figure repeats lane-15's: 22,874 cells after synthesis, setup +12.3 ps at SS and +3.2 ps at FF, hold +7.6 ps at FF in the flow's final report, and no router violation.
+
+The whole sign-off at commit bc4679c (eight jobs, 22:58 to 23:52, --record, beside the top's placement) ended in SIGNOFF PASS with 26 checks passed. The recorded figures in runs/signoff.csv did not change. Its bench holds bench-13's core resets between two ring_clk edges and bench-14's exact relock edge. Mutants: 28 of 30 caught in the main draw (survivors 13 and 29, as before) and 19 of 20 in control logic (survivor 94); survivor 109 of lane-15's draw is caught now, by bench-13. Coverage 99.171% of lines and 98.649% of branches, IR drop 0.252% VDD and 0.260% VSS, port skew 14.1 ps (lane_clk at SS), clock slew 36.3 ps.
