@@ -4,9 +4,9 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off; the top is not.** After the RTL freeze, faults in the RTL and constraints weaker than the documents were found (review rows M to V). Each is repaired with a test that failed before its fix (runs/bench.rst, bench-8 to bench-10). The partition with every repair, run lane-14, is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+3.1 ps setup at FF, +7.3 ps hold, 21.75 mW, IR drop 0.270%). It was rebuilt from an empty build folder at commit 16460e8 with the same figures and signed off again there, and once more at commit f7d12c6 on the bench with the new survivor tests (bench-11), SIGNOFF PASS with 26 checks. The top with every repair has no routed result yet. Run top-34 (lane-14's views, every M6 pair 4.25 um under the core's north edge) was lost with its machine during its global route. Run top-35 is the same top built again from synthesis: its placement and tree came out exactly as top-34's (−214.6 ps at SS and −197.8 ps at FF after the tree, on placement parasitics, row E), and its global route left no overflow, where top-33's had 3 units, with −180.5 ps at SS and −15.0 ps at FF before repair. Its three repair rounds at global route cut TNS at SS from −108,556 to −15,304 ps and mended hold, but ended at −176.4 ps at SS and −175.9 ps at FF (−15.0 ps at FF before them), on lanes 6 and 7's converter inputs behind unrepeated wires from the rounds' port buffers. Its detailed route was stopped after half a minute, since it could not end in the session (runs/top.rst, Run top-35). The last routed top, run top-31 (lane-12's views, before review rows R, U and V), failed its sign-off with 21 checks passed. Its failures stand in signoff/pending, and four of their causes are traced and mended for the next routed top (runs/top.rst, Top-31's sign-off traced). The top's routed rows in the table come from top-29 and top-31.
+**Status: the partition is signed off; the top is not.** After the RTL freeze, faults in the RTL and constraints weaker than the documents were found (review rows M to V). Each is repaired with a test that failed before its fix (runs/bench.rst, bench-8 to bench-14). The partition with every repair, run lane-15 (the lock in the 17th good cycle without d = 1, commit 4ff5d0d), is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+3.2 ps setup at FF, +7.1 ps hold, 21.79 mW, IR drop 0.252% and 0.260%). It was built again from an empty build folder at commit bc4679c with the same figures and signed off there, SIGNOFF PASS with 26 checks, on the bench with bench-13's and bench-14's tests. The top with every repair has no routed result yet. Run top-36 (lane-15's views, one repair round at global route) was lost with its machine during its global route's repair round, after a route with no overflow that read −137.7 ps at SS and −3.5 ps at FF before repair (runs/top.rst, Run top-36). Run top-37 is the same top built again from synthesis in this session: its placement repeats top-36's exactly, and its state is in the open items below. A top from an empty build folder takes longer than a session (about nine hours to sign-off), so it finishes only when its build folder survives into the next session. The last routed top, run top-31 (lane-12's views, before review rows R, U and V), failed its sign-off with 21 checks passed. Its failures stand in signoff/pending, and four of their causes are traced and mended for the next routed top (runs/top.rst, Top-31's sign-off traced). The top's routed rows in the table come from top-29 and top-31.
 
-Each figure names the run that made it, and runs/index.rst names each run's commit. The partition's sign-off figures come from run lane-14 (commit aeaf51f's RTL, the flow of commit 89164ea, sign-off at commit d6d73d0, and again at commits 16460e8 and f7d12c6 on a rebuild with the same figures), the routed top's from runs top-31 (the flow of commit 31f161a, sign-off at commit 3032746) and top-29 (the flow of commit f730e83), and older rows name their own runs.
+Each figure names the run that made it, and runs/index.rst names each run's commit. The partition's sign-off figures come from run lane-15 (commit 4ff5d0d's RTL and flow, sign-off at commit 1b50be1, and again at commit bc4679c on a rebuild with the same figures), the routed top's from runs top-31 (the flow of commit 31f161a, sign-off at commit 3032746) and top-29 (the flow of commit f730e83), and older rows name their own runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -69,9 +69,9 @@ Each figure names the run that made it, and runs/index.rst names each run's comm
 | Released bypass latency, pin to pin | at most 11 cycles | 10, at every phase of every lane and after every lock event | bench-8, test=workload and test=phase |
 | Lane throughput | 19.2 GS/s | 19.201 | bench, test=workload |
 | Testbench in sign-off | every run passes, 40 s in all | 15 of 15 items, 9 runs, 23.2 s; gatesim 18 of 18 on both partition netlists (46 s in lane-8 with the top's placement beside it) | lane-9, sign-off |
-| Testbench at the top, repaired RTL | every run passes, 40 s in all | 24 of 24 items, 10 runs, in the CI run on commit f7d12c6; the runs took 64 s in all there, over the 40 s (bench-11) | bench-11, CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | top 28 of 30, 14 of 20; partition 28 of 30, 19 of 20 | CI on commit f7d12c6, lane-14 sign-off at commit f7d12c6 |
-| Coverage | 90% of lines and branches | top 97.98% and 98.13% (bench-9); partition 99.1% and 98.5% (bench-4) | bench-9, bench-4 |
+| Testbench at the top, repaired RTL | every run passes, 40 s in all | 24 of 24 items, 10 runs, in the CI run on commit fa137db; the runs took 42 s in all there, over the 40 s (bench-14) | CI on commit fa137db |
+| Mutants | 26 of 30, 14 of 20 in control logic | top 28 of 30, 16 of 20; partition 28 of 30, 19 of 20 | CI on commit fa137db, lane-15 sign-off at commit bc4679c |
+| Coverage | 90% of lines and branches | top 98.02% and 98.16% (CI on commit fa137db); partition 99.17% and 98.65% (lane-15 sign-off at commit bc4679c) | CI on commit fa137db, lane-15 sign-off |
 | Partition utilization | 62% | 61.3% with the repair allowance, 54.8% placed, 59% routed | lane-12 |
 | Top outline | 3:2, channels at most 10 um | 544.8 x 363.2 um (1.500), channels 10.0 um | top-1 |
 | SLVT share | at most 35% of cells | dmx_lane 1.6%, dmx_top 10.6% of 79,543 cells (routed, after the ECO's swaps; top-13: 17.5%) | lane-4, top-18 (check-slvt) |
@@ -115,7 +115,7 @@ Each item below is also a row of signoff/pending, a row of the review table or a
 
 - The top is not signed off. Run top-35, the top with every repair on lane-14's views (top-34 built again after its machine was lost), has no routed result yet: its global route has no overflow, its repair rounds ended at −176.4 ps at SS and −175.9 ps at FF, and its detailed route has not run (runs/top.rst, Run top-35). The last routed top, run top-31, is routed with no router violation through its ECO to GDS, and its sign-off failed with 21 checks passed (signoff/pending): setup −15.4 ps at SS on lane 5's return inputs and −26.7 ps at FF on lane 6's converter input, outputs −52.8 ps on lane 6 (row E), hold −7.6 ps at FF on a scan link in lane 5's block buffer, and 4 slew pins up to 348.3 ps. Its gatesim failure (a 0 ps pulse inside the power-up clk_rst_n, judged by the bench) and its IR drop (2.58% and 2.86%, with the M6 pair 2.16 um off the partitions' pin middle) are traced and mended for the next routed top, and its sdc, exceptions, clocks and constrained checks, which ended in ERROR on a 60-minute audit session, now run with patience 3. Top-29's sign-off (the RTL before the repairs) had 26 checks passed, among them hold in every mode and corner and ir.
 - Review row R: from commit 1c45fe2 the north and east ports are timed against north_clk and east_clk, the clocks generated on the ports, in fullrate and gbd12, and the forwarded clock gates stand beside their pins. Shift mode keeps core_clk's mean, because test_mode holds the gates' test enable at 1 and the timer passes no rising edge through them. The flow's two-corner sessions cannot use the generated clocks (the timer gives them one corner's latency at every corner) and count the ports from core_clk at the pin driving each forwarded port, with 80 ps and 70 ps more on the output delays. Measured on top-32's tree against one-corner sessions, that stand-in is up to 110 ps pessimistic in setup, and at FF it reads hold on cmp_blk −7.2 ps where the generated clock reads +4.8 ps (runs/top.rst). No routed top has been signed off with these constraints. The locked limits now count cmp_* and out_* against those pins in fullrate and gbd12 and against core_clk's mean in shift, as the constraints do.
-- The testbench's runs take more than sign-off's 40 s: 51 s in all in a CI run of .ci/run on commit d224400 (bench-12), 52 s in lane-15's sign-off beside the top's placement, and 59 s with bench-13's resets beside the top's global route. Sign-off notes that this slows gatesim and mutants; no check fails on it.
+- The testbench's runs take more than sign-off's 40 s: 42 s in all in a CI run of .ci/run on commit fa137db (bench-14), 51 s on commit d224400 (bench-12), and 59 s with bench-13's resets beside the top's global route. Sign-off notes that this slows gatesim and mutants; no check fails on it.
 - Weaknesses found in the repairs and not mended: the forward-gates check accepts any register behind buffers and inverters at a gate's enable (not only forward_enable) and does not check that the gate's clock comes from the core_clk tree; the clockmux run's rate switches with late lane clocks apply no lane clock jitter, and the lock under jitter at a coincident phase is tested by the phase run for lock events other than rate switches; no run builds the worst case of the relock bound at a coincident phase (a search on a stale sample replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), so the bound of edge 55 rests on its derivation and a scratch model of the search, and the phase run's latest relock is edge 51; raw_data's partition budget (50% output delay) gives the whole half-cycle path to the partition and leaves the top's wire none (specification, Port budgets); the 450-cycle hold keeps out_valid low for at least 450 core cycles after every core reset; clk_rst_n's 4-cycle minimum for running sources is met with no margin when the new falling-edge synchronizer's first stage goes metastable; a running scan_clk is cleared by its own branch about 10 ns before the ring_clk count can act, which holds only while ring_clk is no faster than 100 MHz; the stale-return test passes with any hold above about 396 cycles; the resets run judges ring_req_ready and ring_rsp_valid from the second ring_clk edge with ring_rst_n low, where the interface manual says the first. The interface manual says that a core reset clears the core copies of the configuration, while the RTL keeps the copy (an unreset register) and holds out_valid low until the refresh has brought the ring node's values across; no documented port tells the two apart (bench-13). The global route stage reads overflow from the router's congestion report, which FastRoute writes only when overflow is left, so a missing report counts as no overflow; a trial of the router's -use_cugr option on top-36's tree left 21,629 units and wrote no report, and the flow does not use that option (runs/top.rst, Run top-36).
 - Review row E (serious): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Every remaining setup miss of top-27 is one of these paths, and of top-29 all but the return inputs behind the routed repair's hold cells. A probe of the partitions' clock chains on top-28 found room for about three BUFx4 stages less on lane 1's core_clk pin (its launched hold +47.0 ps at FF) and two on lane 0's, which would move their outputs' setup by about as much; it needs a plan for the partitions' scan_clk pins, which hang on the same chain, and a new tree and route (runs/top.rst). On top-27's global route the long nets between repeaters on them that routed on M2 in the band between the partition row and the SRAM field, whose M6 carries lanes 4, 2 and 3's buses, took up to 183 ps each (runs/top.rst). Lane clock insertion on lanes 4 to 7 (352.8 to 527.3 ps against 350 ps) fails for the same distance. Moving the capture point or the output register changes the plan's latency budget.
 - RTL freeze was declared at commit 3930345, after review rows K and L. Seven faults found after it (review rows M to S, five in the RTL and two weak constraints) and four more in their first fixes (row T) were repaired in the RTL, the testbench and the constraints through commit 804a001, which is the RTL now frozen: the elastic buffer's lock point after every lock event, a pause of core_clk that the lanes did not see (the clock mux now drives a restart flag, core_restart, to every partition), the skew shift's history after a change of side, path requests judged on stale returns after a core reset (held for 450 cycles), and a clock mux that cut core_clk pulses short at clk_rst_n and could not leave a source stopped high (each branch is now cleared on its own falling edge, and a stopped source after eight ring_clk cycles of clk_rst_n). Each has a test that failed before its repair (runs/bench.rst, bench-8). The repairs were taken through a new run of both levels, not an ECO of the frozen layout, so no ECO script or patch belongs to them. Review row U, found later (a lane could lock at d = 0 when its lane clock changed rate during the lock count after a rate switch), was repaired at commit c2531de with its test in the clockmux run (bench-9). Row V (lanes at a coincident phase relocked late or never under lane clock jitter, because the repairs of rows M and U tied the lock to d = 1 in two fixed cycles) replaces both repairs with one rule at commit aeaf51f, with its test in the phase run (bench-10), and was taken through lane-14 and top-35 (top-34 was lost with its machine). That rule still missed one case: runs of jitter that lengthened with its rising miss limit put every reload on the last cycle of a run, and the lane never relocked. At commit 4ff5d0d a search that sees no d = 1 in 17 consecutive good cycles loads the pointer and locks in that cycle, with its tests in the phase run (bench-12), and is taken through lane-15 and top-36. Review row E stays open as a plan item.
@@ -123,6 +123,6 @@ Each item below is also a row of signoff/pending, a row of the review table or a
 - The compensator port registers' clock (review rows H and I): 25 of 4,128 outside the 41.7 ps window at SS in top-29's sign-off (49.2 ps; top-27: 118, 66.3 ps), after the routed repair stage's 139 leaf moves; 23 fall outside at TT and at FF, where top-27 had 2 and 1, so some moves overshoot by about a stage. The routed ECO rounds of branch s10-eco, which routed incrementally, stopped on DRT-1231; the stage routes every net again instead (runs/top.rst).
 - IR drop at the top (review row 12): 1.62% VDD and 1.71% VSS against 2.5% in top-29's sign-off with the M6 pair centred on the partitions' pin middles (commit 902baed) and feed points every 20 um; 2.58% and 2.86% in top-31's, whose taller partition (lane-12) had moved that middle by 2.16 um. The pair is centred again and the power grid stage checks it (commit dbb460a); not yet measured on a routed top.
 - Flat checks of the routed top-29 with lane-9: flat hold passes in all six sessions (+1.6 ps at FF), flat setup fails on review row E (−78.7 ps at SS on lane 1's outputs, −49.3 ps at FF on lane 7's converter input). The earlier flat/sign-off hold difference on the return inputs (top-27: −23.3 ps flat against −7.7 ps) is traced: read flat, the constraints' helper took core_clk's mean arrival, from which the top's port budgets count, over the partitions' registers too (347.1 ps against 364.6 ps at FF), and the check now leaves them out as sign-off does; on top-27 it then reads sign-off's −7.7 ps (runs/top.rst). The flat clock check fails core_clk insertion (660.1 ps against 595 ps) and skew (325.2 ps in shift against 100 ps), both from the SRAMs' deliberate clock delay of review row I, and lane_clk4 to 7 insertion (353.0 to 526.4 ps against 350 ps, row E). The scan shift simulation and the netlist rate-switch check pass on top-29's final netlists.
-- Mutants: in the top's draw for the RTL before the elastic buffer's constant miss limit (CI on commits c76fa45, 16460e8 and f7d12c6, the same survivors each time), two survivors of the main draw (28 of 30 caught), both in the forwarded clock enable, which the interface leaves undefined before the first core reset release (25, the test clock gate's select, and 27, core_reset_n inverted in the enable's next value, which only starts the forwarded clocks during the first core reset); six of the control draw (14 of 20, the limit is 70%): 94, 99, 107 and 110 in the status crossing of the ring nodes, where a read still returns a whole snapshot at most one handshake round older or newer and the interface manual bounds a status read as at most 20 ring_clk cycles old, and 90 and 101 in the elastic buffer's new miss count. Mutant 90 lets the miss limit wrap after 31, which takes fourteen reloads by the miss limit in one search, and 101 counts every search cycle instead of the cycles since the last d = 1, which makes a lane under jitter reload sooner and still lock at d = 1. Neither moved a lock off the read point or past the integration notes' bound, so the bench could not fail them. No draw has been made on the buffer of commit 4ff5d0d, whose miss limit is a constant 17 and whose reload at that limit also locks. The partition's own draw caught 28 of 30 and 19 of 20 in lane-14's sign-off at commit f7d12c6, on the bench with bench-11's tests (26 of 30 and 19 of 20 before them). Its survivors are 13, the ring reset synchronizer's second stage without its asynchronous clear, which takes the partition's ring reset one ring_clk edge late at the partition's own ring_out_valid, a port that the top's bench does not see, and 29 and 94 in the status crossing, which change nothing at the documented ports while core_clk runs (runs/bench.rst, bench-11). Catching 13 needs a bench of the partition alone, which the plan does not have.
+- Mutants: the top's draw on the current RTL (CI on commit fa137db, and the function run of `signoff run --only bench,coverage,mutants` at commit f6ebdc3, the same survivors) caught 28 of 30 in the main draw and 16 of 20 in control logic (the limit is 70%). The two main survivors are in the forwarded clock enable, which the interface leaves undefined before the first core reset release (25, the test clock gate's select, and 27, core_reset_n inverted in the enable's next value, which only starts the forwarded clocks during the first core reset). The four control survivors, 93, 98, 106 and 109, are in the status crossing of the ring nodes (the handshake's request and the destination's capture), where a read still returns a whole snapshot at most one handshake round older or newer and the interface manual bounds a status read as at most 20 ring_clk cycles old. Survivor 100 of the draw in CI on commit d224400 (15 of 20) is caught by bench-14's exact relock edge. The partition's own draw caught 28 of 30 and 19 of 20 in its sign-off at commit bc4679c; survivor 109 of lane-15's draw at commit 1b50be1 (18 of 20) is caught by bench-13's core resets between two ring_clk edges. The partition's survivors are 13, the ring reset synchronizer's second stage without its asynchronous clear, which takes the partition's ring reset one ring_clk edge late at the partition's own ring_out_valid, a port that the top's bench does not see, and 29 and 94 in the status crossing, which change nothing at the documented ports while core_clk runs (runs/bench.rst, bench-11). Catching 13 needs a bench of the partition alone, which the plan does not have.
 - The flat timing and flat clock checks read a copy of the partition's crossing bounds (checks/flat_crossings.sdc), which can drift from the partition's constraints. The IR feed pattern check (make check-feed-pattern, seen to fail on a copy with a point removed and one with a point moved off its strap) passes at the 20 um pitch on run top-29's final database.
 - The plan's cell figures are off: the partition is 9% under 24,000 because the shift-add gain, not the skew shifter, dominates its size, and the top is 2.7 times the plan's 16,000 because of its 13,969 registers. The locked limits say 48,000 and 32,000 cells, twice the requirements' figures.
