@@ -140,11 +140,12 @@ export ROUTE_OVERFLOW_LIMIT := $(ROUTE_OVERFLOW_LIMIT_$(LEVEL))
 ROUTE_THREADS_dmx_lane := 8
 ROUTE_THREADS_dmx_top := 8
 export ROUTE_THREADS := $(ROUTE_THREADS_$(LEVEL))
-# The top's detailed route runs with the machine to itself, on twelve threads, as the routed repair
-# stage's full route does: on eight it took 2 h 39 min and 25.8 GB (run top-31). Only the top's
-# route stamp names it, so the partition's stamps stay as they were.
+# The top's detailed route runs with the machine to itself, on fourteen of its fifteen cores: on
+# eight it took 2 h 39 min and 25.8 GB (run top-31), and a session must reach the end of it from the
+# global route stage's checkpoint. Only the top's route stamp names it, so the partition's stamps stay
+# as they were.
 DETAIL_ROUTE_THREADS_dmx_lane := $(ROUTE_THREADS_dmx_lane)
-DETAIL_ROUTE_THREADS_dmx_top := 12
+DETAIL_ROUTE_THREADS_dmx_top := 14
 DETAIL_ROUTE_THREADS := $(DETAIL_ROUTE_THREADS_$(LEVEL))
 DETAIL_STAMP_EXTRA_dmx_top := DETAIL_ROUTE_THREADS
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
