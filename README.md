@@ -113,7 +113,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top is not signed off. Run top-35, the top with every repair on lane-14's views (top-34 built again after its machine was lost), has no routed result yet: its global route has no overflow, its repair rounds ended at −176.4 ps at SS and −175.9 ps at FF, and its detailed route has not run (runs/top.rst, Run top-35). The last routed top, run top-31, is routed with no router violation through its ECO to GDS, and its sign-off failed with 21 checks passed (signoff/pending): setup −15.4 ps at SS on lane 5's return inputs and −26.7 ps at FF on lane 6's converter input, outputs −52.8 ps on lane 6 (row E), hold −7.6 ps at FF on a scan link in lane 5's block buffer, and 4 slew pins up to 348.3 ps. Its gatesim failure (a 0 ps pulse inside the power-up clk_rst_n, judged by the bench) and its IR drop (2.58% and 2.86%, with the M6 pair 2.16 um off the partitions' pin middle) are traced and mended for the next routed top, and its sdc, exceptions, clocks and constrained checks, which ended in ERROR on a 60-minute audit session, now run with patience 3. Top-29's sign-off (the RTL before the repairs) had 26 checks passed, among them hold in every mode and corner and ir.
+- The top is not signed off. Run top-37, the top with every repair on lane-15's views (top-36 built again after its machine was lost), has its global route stage done: no overflow, and after one repair round and the closing slew repair −78.6 ps at SS and −53.4 ps at FF, all on review row E's paths (lanes 0 and 2's outputs, lanes 5 to 7's converter inputs), hold −21.3 ps at FF, 2 slew pins (runs/top.rst, Run top-37). Its detailed route, routed repair stage, ECO, GDS, hand-off views and sign-off remain (state at the end of this session: see runs/top.rst). The last routed top, run top-31, is routed with no router violation through its ECO to GDS, and its sign-off failed with 21 checks passed (signoff/pending): setup −15.4 ps at SS on lane 5's return inputs and −26.7 ps at FF on lane 6's converter input, outputs −52.8 ps on lane 6 (row E), hold −7.6 ps at FF on a scan link in lane 5's block buffer, and 4 slew pins up to 348.3 ps. Its gatesim failure (a 0 ps pulse inside the power-up clk_rst_n, judged by the bench) and its IR drop (2.58% and 2.86%, with the M6 pair 2.16 um off the partitions' pin middle) are traced and mended for the next routed top, and its sdc, exceptions, clocks and constrained checks, which ended in ERROR on a 60-minute audit session, now run with patience 3. Top-29's sign-off (the RTL before the repairs) had 26 checks passed, among them hold in every mode and corner and ir. On top-37's synthesized netlist with lane-15's final netlist, sign-off's gate-level runs (signoff run --only gatesim) pass every bench run from four start states (the final netlist's item fails, as there is no routed top), and the netlist rate-switch check (make check-rate-switch) passes: 30 switches under traffic, shortest core_clk pulse 416.667 ps against 416.667 ps, 240 of 240 lane status reads locked, no word out of order.
 - Review row R: from commit 1c45fe2 the north and east ports are timed against north_clk and east_clk, the clocks generated on the ports, in fullrate and gbd12, and the forwarded clock gates stand beside their pins. Shift mode keeps core_clk's mean, because test_mode holds the gates' test enable at 1 and the timer passes no rising edge through them. The flow's two-corner sessions cannot use the generated clocks (the timer gives them one corner's latency at every corner) and count the ports from core_clk at the pin driving each forwarded port, with 80 ps and 70 ps more on the output delays. Measured on top-32's tree against one-corner sessions, that stand-in is up to 110 ps pessimistic in setup, and at FF it reads hold on cmp_blk −7.2 ps where the generated clock reads +4.8 ps (runs/top.rst). No routed top has been signed off with these constraints. The locked limits now count cmp_* and out_* against those pins in fullrate and gbd12 and against core_clk's mean in shift, as the constraints do.
 - The testbench's runs take more than sign-off's 40 s: 42 s in all in a CI run of .ci/run on commit fa137db (bench-14), 51 s on commit d224400 (bench-12), and 59 s with bench-13's resets beside the top's global route. Sign-off notes that this slows gatesim and mutants; no check fails on it.
 - Weaknesses found in the repairs and not mended: the forward-gates check accepts any register behind buffers and inverters at a gate's enable (not only forward_enable) and does not check that the gate's clock comes from the core_clk tree; the clockmux run's rate switches with late lane clocks apply no lane clock jitter, and the lock under jitter at a coincident phase is tested by the phase run for lock events other than rate switches; no run builds the worst case of the relock bound at a coincident phase (a search on a stale sample replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), so the bound of edge 55 rests on its derivation and a scratch model of the search, and the phase run's latest relock is edge 51; raw_data's partition budget (50% output delay) gives the whole half-cycle path to the partition and leaves the top's wire none (specification, Port budgets); the 450-cycle hold keeps out_valid low for at least 450 core cycles after every core reset; clk_rst_n's 4-cycle minimum for running sources is met with no margin when the new falling-edge synchronizer's first stage goes metastable; a running scan_clk is cleared by its own branch about 10 ns before the ring_clk count can act, which holds only while ring_clk is no faster than 100 MHz; the stale-return test passes with any hold above about 396 cycles; the resets run judges ring_req_ready and ring_rsp_valid from the second ring_clk edge with ring_rst_n low, where the interface manual says the first. The interface manual says that a core reset clears the core copies of the configuration, while the RTL keeps the copy (an unreset register) and holds out_valid low until the refresh has brought the ring node's values across; no documented port tells the two apart (bench-13). The global route stage reads overflow from the router's congestion report, which FastRoute writes only when overflow is left, so a missing report counts as no overflow; a trial of the router's -use_cugr option on top-36's tree left 21,629 units and wrote no report, and the flow does not use that option (runs/top.rst, Run top-36).
