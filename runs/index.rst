@@ -580,5 +580,15 @@ Every run below was made on this machine from the commit that its record names, 
      - 0
      - −
      - 11,534 (placed)
+   * - top-37
+     - dmx_top, top-36 built again from an empty build folder (commit bc4679c), lane-15's views rebuilt
+     - global route with no overflow, one repair round and the closing slew repair (−78.6 at SS, −53.4 at FF after them); detailed route started
+     - −196.8 after the tree, −78.6 at global route after repair (lane 0's outputs, row E)
+     - −7,160 at global route
+     - −
+     - −21.3 at global route
+     - 0
+     - −
+     - 11,534 (placed)
 
 Records: lane.rst (the partition from first placement to the routed layout), top.rst (the top's placements, clock trees and first global route), bench.rst (the testbench and the sign-off function checks).
