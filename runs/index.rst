@@ -582,7 +582,7 @@ Every run below was made on this machine from the commit that its record names, 
      - 11,534 (placed)
    * - top-37
      - dmx_top, top-36 built again from an empty build folder (commit bc4679c), lane-15's views rebuilt
-     - global route with no overflow, one repair round and the closing slew repair (−78.6 at SS, −53.4 at FF after them); detailed route started
+     - detailed route with no violation (1 h 20 min); routed extraction −97.8 at SS, −96.1 at FF, hold −21.7 at FF (scratch session); routed repair, ECO and sign-off not run
      - −196.8 after the tree, −78.6 at global route after repair (lane 0's outputs, row E)
      - −7,160 at global route
      - −
