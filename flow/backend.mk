@@ -163,8 +163,9 @@ export REROUTE_SLEW_MARGIN := 10
 # leaf of them moves, the delay of one added stage (ps) and its buffer.
 export REROUTE_PORT_REGISTERS := cmp_blk_* u_buffers*.return_*
 export REROUTE_PORT_WINDOW := 25 20 BUFx4_ASAP7_75t_SL
-# Detailed routing took 2 h 6 min on eight threads at the top (run top-28, 28.6 GB at its peak).
-export REROUTE_THREADS := 12
+# Detailed routing took 2 h 6 min on eight threads at the top (run top-28, 28.6 GB at its peak), and
+# 1 h 20 min on fourteen (run top-37, 28.2 GB), which the stage's full route uses as well.
+export REROUTE_THREADS := 14
 ECO_START := 7_reroute
 else
 ECO_START := 7_route

@@ -4,7 +4,7 @@ Gangkhar-DMX is the lane demultiplexer of a 400G short-reach coherent DSP, in AS
 
 ![dmx_top placed in run top-3, SRAM field over the row of eight partitions](runs/images/dmx_top_place.png)
 
-**Status: the partition is signed off; the top is not.** After the RTL freeze, faults in the RTL and constraints weaker than the documents were found (review rows M to V). Each is repaired with a test that failed before its fix (runs/bench.rst, bench-8 to bench-14). The partition with every repair, run lane-15 (the lock in the 17th good cycle without d = 1, commit 4ff5d0d), is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+3.2 ps setup at FF, +7.1 ps hold, 21.79 mW, IR drop 0.252% and 0.260%). It was built again from an empty build folder at commit bc4679c with the same figures and signed off there, SIGNOFF PASS with 26 checks, on the bench with bench-13's and bench-14's tests. The top with every repair has no routed result yet. Run top-36 (lane-15's views, one repair round at global route) was lost with its machine during its global route's repair round, after a route with no overflow that read −137.7 ps at SS and −3.5 ps at FF before repair (runs/top.rst, Run top-36). Run top-37 is the same top built again from synthesis in this session: its placement repeats top-36's exactly, and its state is in the open items below. A top from an empty build folder takes longer than a session (about nine hours to sign-off), so it finishes only when its build folder survives into the next session. The last routed top, run top-31 (lane-12's views, before review rows R, U and V), failed its sign-off with 21 checks passed. Its failures stand in signoff/pending, and four of their causes are traced and mended for the next routed top (runs/top.rst, Top-31's sign-off traced). The top's routed rows in the table come from top-29 and top-31.
+**Status: the partition is signed off; the top is not.** After the RTL freeze, faults in the RTL and constraints weaker than the documents were found (review rows M to V). Each is repaired with a test that failed before its fix (runs/bench.rst, bench-8 to bench-14). The partition with every repair, run lane-15 (the lock in the 17th good cycle without d = 1, commit 4ff5d0d), is routed to GDS and signed off: SIGNOFF PASS with 26 checks passed (+3.2 ps setup at FF, +7.1 ps hold, 21.79 mW, IR drop 0.252% and 0.260%). It was built again from an empty build folder at commit bc4679c with the same figures and signed off there, SIGNOFF PASS with 26 checks, on the bench with bench-13's and bench-14's tests. The top with every repair has no routed result yet. Run top-36 (lane-15's views, one repair round at global route) was lost with its machine during its global route's repair round, after a route with no overflow that read −137.7 ps at SS and −3.5 ps at FF before repair (runs/top.rst, Run top-36). Run top-37 is the same top built again from synthesis: its placement repeats top-36's exactly, and it is detailed-routed with no violation, but not yet repaired, finished or signed off (open items below). A top from an empty build folder takes longer than a session (about nine hours to sign-off), so it finishes only when its build folder survives into the next session. The last routed top, run top-31 (lane-12's views, before review rows R, U and V), failed its sign-off with 21 checks passed. Its failures stand in signoff/pending, and four of their causes are traced and mended for the next routed top (runs/top.rst, Top-31's sign-off traced). The top's routed rows in the table come from top-29 and top-31.
 
 Each figure names the run that made it, and runs/index.rst names each run's commit. The partition's sign-off figures come from run lane-15 (commit 4ff5d0d's RTL and flow, sign-off at commit 1b50be1, and again at commit bc4679c on a rebuild with the same figures), the routed top's from runs top-31 (the flow of commit 31f161a, sign-off at commit 3032746) and top-29 (the flow of commit f730e83), and older rows name their own runs.
 
@@ -113,7 +113,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top (the 
 
 Each item below is also a row of signoff/pending, a row of the review table or a record under runs/.
 
-- The top is not signed off. Run top-37, the top with every repair on lane-15's views (top-36 built again after its machine was lost), has its global route stage done: no overflow, and after one repair round and the closing slew repair −78.6 ps at SS and −53.4 ps at FF, all on review row E's paths (lanes 0 and 2's outputs, lanes 5 to 7's converter inputs), hold −21.3 ps at FF, 2 slew pins (runs/top.rst, Run top-37). Its detailed route, routed repair stage, ECO, GDS, hand-off views and sign-off remain (state at the end of this session: see runs/top.rst). The last routed top, run top-31, is routed with no router violation through its ECO to GDS, and its sign-off failed with 21 checks passed (signoff/pending): setup −15.4 ps at SS on lane 5's return inputs and −26.7 ps at FF on lane 6's converter input, outputs −52.8 ps on lane 6 (row E), hold −7.6 ps at FF on a scan link in lane 5's block buffer, and 4 slew pins up to 348.3 ps. Its gatesim failure (a 0 ps pulse inside the power-up clk_rst_n, judged by the bench) and its IR drop (2.58% and 2.86%, with the M6 pair 2.16 um off the partitions' pin middle) are traced and mended for the next routed top, and its sdc, exceptions, clocks and constrained checks, which ended in ERROR on a 60-minute audit session, now run with patience 3. Top-29's sign-off (the RTL before the repairs) had 26 checks passed, among them hold in every mode and corner and ir. On top-37's synthesized netlist with lane-15's final netlist, sign-off's gate-level runs (signoff run --only gatesim) pass every bench run from four start states (the final netlist's item fails, as there is no routed top), and the netlist rate-switch check (make check-rate-switch) passes: 30 switches under traffic, shortest core_clk pulse 416.667 ps against 416.667 ps, 240 of 240 lane status reads locked, no word out of order.
+- The top is not signed off. Run top-37, the top with every repair on lane-15's views (top-36 built again after its machine was lost), is detailed-routed with no violation (1 h 20 min on fourteen threads). Its global route stage left no overflow and, after one repair round and the closing slew repair, −78.6 ps at SS and −53.4 ps at FF, all on review row E's paths (lanes 0 and 2's outputs, lanes 5 to 7's converter inputs). A scratch timing session on its routed extraction read −97.8 ps at SS and −96.1 ps at FF (row E's converter inputs of lanes 6 and 7 and outputs, SRAM write and return inputs), hold −21.7 ps at FF and −25.1 ps in shift, and 125 slew pins, which the routed repair stage repairs (runs/top.rst, Run top-37). Its routed repair stage, ECO, GDS, hand-off views and sign-off have not run: from an empty build folder the top does not reach them within one session, so they run in the next session from the detailed route's checkpoint if the build folder survives, and otherwise after the whole flow again. The last routed top, run top-31, is routed with no router violation through its ECO to GDS, and its sign-off failed with 21 checks passed (signoff/pending): setup −15.4 ps at SS on lane 5's return inputs and −26.7 ps at FF on lane 6's converter input, outputs −52.8 ps on lane 6 (row E), hold −7.6 ps at FF on a scan link in lane 5's block buffer, and 4 slew pins up to 348.3 ps. Its gatesim failure (a 0 ps pulse inside the power-up clk_rst_n, judged by the bench) and its IR drop (2.58% and 2.86%, with the M6 pair 2.16 um off the partitions' pin middle) are traced and mended for the next routed top, and its sdc, exceptions, clocks and constrained checks, which ended in ERROR on a 60-minute audit session, now run with patience 3. Top-29's sign-off (the RTL before the repairs) had 26 checks passed, among them hold in every mode and corner and ir. On top-37's synthesized netlist with lane-15's final netlist, sign-off's gate-level runs (signoff run --only gatesim) pass every bench run from four start states (the final netlist's item fails, as there is no routed top), and the netlist rate-switch check (make check-rate-switch) passes: 30 switches under traffic, shortest core_clk pulse 416.667 ps against 416.667 ps, 240 of 240 lane status reads locked, no word out of order.
 - Review row R: from commit 1c45fe2 the north and east ports are timed against north_clk and east_clk, the clocks generated on the ports, in fullrate and gbd12, and the forwarded clock gates stand beside their pins. Shift mode keeps core_clk's mean, because test_mode holds the gates' test enable at 1 and the timer passes no rising edge through them. The flow's two-corner sessions cannot use the generated clocks (the timer gives them one corner's latency at every corner) and count the ports from core_clk at the pin driving each forwarded port, with 80 ps and 70 ps more on the output delays. Measured on top-32's tree against one-corner sessions, that stand-in is up to 110 ps pessimistic in setup, and at FF it reads hold on cmp_blk −7.2 ps where the generated clock reads +4.8 ps (runs/top.rst). No routed top has been signed off with these constraints. The locked limits now count cmp_* and out_* against those pins in fullrate and gbd12 and against core_clk's mean in shift, as the constraints do.
 - The testbench's runs take more than sign-off's 40 s: 42 s in all in a CI run of .ci/run on commit fa137db (bench-14), 51 s on commit d224400 (bench-12), and 59 s with bench-13's resets beside the top's global route. Sign-off notes that this slows gatesim and mutants; no check fails on it.
 - Weaknesses found in the repairs and not mended: the forward-gates check accepts any register behind buffers and inverters at a gate's enable (not only forward_enable) and does not check that the gate's clock comes from the core_clk tree; the clockmux run's rate switches with late lane clocks apply no lane clock jitter, and the lock under jitter at a coincident phase is tested by the phase run for lock events other than rate switches; no run builds the worst case of the relock bound at a coincident phase (a search on a stale sample replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), so the bound of edge 55 rests on its derivation and a scratch model of the search, and the phase run's latest relock is edge 51; raw_data's partition budget (50% output delay) gives the whole half-cycle path to the partition and leaves the top's wire none (specification, Port budgets); the 450-cycle hold keeps out_valid low for at least 450 core cycles after every core reset; clk_rst_n's 4-cycle minimum for running sources is met with no margin when the new falling-edge synchronizer's first stage goes metastable; a running scan_clk is cleared by its own branch about 10 ns before the ring_clk count can act, which holds only while ring_clk is no faster than 100 MHz; the stale-return test passes with any hold above about 396 cycles; the resets run judges ring_req_ready and ring_rsp_valid from the second ring_clk edge with ring_rst_n low, where the interface manual says the first. The interface manual says that a core reset clears the core copies of the configuration, while the RTL keeps the copy (an unreset register) and holds out_valid low until the refresh has brought the ring node's values across; no documented port tells the two apart (bench-13). The global route stage reads overflow from the router's congestion report, which FastRoute writes only when overflow is left, so a missing report counts as no overflow; a trial of the router's -use_cugr option on top-36's tree left 21,629 units and wrote no report, and the flow does not use that option (runs/top.rst, Run top-36).
