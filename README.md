@@ -118,7 +118,7 @@ Each item below is also a row of signoff/pending, a row of the review table or a
 - The testbench's runs take more than sign-off's 40 s: 42 s in all in a CI run of .ci/run on commit fa137db (bench-14), 51 s on commit d224400 (bench-12), and 59 s with bench-13's resets beside the top's global route. Sign-off notes that this slows gatesim and mutants; no check fails on it.
 - Weaknesses found in the repairs and not mended: the forward-gates check accepts any register behind buffers and inverters at a gate's enable (not only forward_enable) and does not check that the gate's clock comes from the core_clk tree; the clockmux run's rate switches with late lane clocks apply no lane clock jitter, and the lock under jitter at a coincident phase is tested by the phase run for lock events other than rate switches; no run builds the worst case of the relock bound at a coincident phase (a search on a stale sample replaced in its 17th cycle, then a last d = 1 in the 15th cycle of the next), so the bound of edge 55 rests on its derivation and a scratch model of the search, and the phase run's latest relock is edge 51; raw_data's partition budget (50% output delay) gives the whole half-cycle path to the partition and leaves the top's wire none (specification, Port budgets); the 450-cycle hold keeps out_valid low for at least 450 core cycles after every core reset; clk_rst_n's 4-cycle minimum for running sources is met with no margin when the new falling-edge synchronizer's first stage goes metastable; a running scan_clk is cleared by its own branch about 10 ns before the ring_clk count can act, which holds only while ring_clk is no faster than 100 MHz; the stale-return test passes with any hold above about 396 cycles; the resets run judges ring_req_ready and ring_rsp_valid from the second ring_clk edge with ring_rst_n low, where the interface manual says the first. The interface manual says that a core reset clears the core copies of the configuration, while the RTL keeps the copy (an unreset register) and holds out_valid low until the refresh has brought the ring node's values across; no documented port tells the two apart (bench-13). The global route stage reads overflow from the router's congestion report, which FastRoute writes only when overflow is left, so a missing report counts as no overflow; a trial of the router's -use_cugr option on top-36's tree left 21,629 units and wrote no report, and the flow does not use that option (runs/top.rst, Run top-36).
 - Review row E (serious): from any band, lanes 5 to 7's converter paths and lane clocks and lanes 0 to 2's output paths run 340 um or more along the die. Every remaining setup miss of top-27 is one of these paths, and of top-29 all but the return inputs behind the routed repair's hold cells. A probe of the partitions' clock chains on top-28 found room for about three BUFx4 stages less on lane 1's core_clk pin (its launched hold +47.0 ps at FF) and two on lane 0's, which would move their outputs' setup by about as much; it needs a plan for the partitions' scan_clk pins, which hang on the same chain, and a new tree and route (runs/top.rst). On top-27's global route the long nets between repeaters on them that routed on M2 in the band between the partition row and the SRAM field, whose M6 carries lanes 4, 2 and 3's buses, took up to 183 ps each (runs/top.rst). Lane clock insertion on lanes 4 to 7 (352.8 to 527.3 ps against 350 ps) fails for the same distance. Moving the capture point or the output register changes the plan's latency budget.
-- RTL freeze was declared at commit 3930345, after review rows K and L. Seven faults found after it (review rows M to S, five in the RTL and two weak constraints) and four more in their first fixes (row T) were repaired in the RTL, the testbench and the constraints through commit 804a001, which is the RTL now frozen: the elastic buffer's lock point after every lock event, a pause of core_clk that the lanes did not see (the clock mux now drives a restart flag, core_restart, to every partition), the skew shift's history after a change of side, path requests judged on stale returns after a core reset (held for 450 cycles), and a clock mux that cut core_clk pulses short at clk_rst_n and could not leave a source stopped high (each branch is now cleared on its own falling edge, and a stopped source after eight ring_clk cycles of clk_rst_n). Each has a test that failed before its repair (runs/bench.rst, bench-8). The repairs were taken through a new run of both levels, not an ECO of the frozen layout, so no ECO script or patch belongs to them. Review row U, found later (a lane could lock at d = 0 when its lane clock changed rate during the lock count after a rate switch), was repaired at commit c2531de with its test in the clockmux run (bench-9). Row V (lanes at a coincident phase relocked late or never under lane clock jitter, because the repairs of rows M and U tied the lock to d = 1 in two fixed cycles) replaces both repairs with one rule at commit aeaf51f, with its test in the phase run (bench-10), and was taken through lane-14 and top-35 (top-34 was lost with its machine). That rule still missed one case: runs of jitter that lengthened with its rising miss limit put every reload on the last cycle of a run, and the lane never relocked. At commit 4ff5d0d a search that sees no d = 1 in 17 consecutive good cycles loads the pointer and locks in that cycle, with its tests in the phase run (bench-12), and is taken through lane-15 and top-36. Review row E stays open as a plan item.
+- RTL freeze was declared at commit 3930345, after review rows K and L. Seven faults found after it (review rows M to S, five in the RTL and two weak constraints) and four more in their first fixes (row T) were repaired in the RTL, the testbench and the constraints through commit 804a001, which is the RTL now frozen: the elastic buffer's lock point after every lock event, a pause of core_clk that the lanes did not see (the clock mux now drives a restart flag, core_restart, to every partition), the skew shift's history after a change of side, path requests judged on stale returns after a core reset (held for 450 cycles), and a clock mux that cut core_clk pulses short at clk_rst_n and could not leave a source stopped high (each branch is now cleared on its own falling edge, and a stopped source after eight ring_clk cycles of clk_rst_n). Each has a test that failed before its repair (runs/bench.rst, bench-8). The repairs were taken through a new run of both levels, not an ECO of the frozen layout, so no ECO script or patch belongs to them. Review row U, found later (a lane could lock at d = 0 when its lane clock changed rate during the lock count after a rate switch), was repaired at commit c2531de with its test in the clockmux run (bench-9). Row V (lanes at a coincident phase relocked late or never under lane clock jitter, because the repairs of rows M and U tied the lock to d = 1 in two fixed cycles) replaces both repairs with one rule at commit aeaf51f, with its test in the phase run (bench-10), and was taken through lane-14 and top-35 (top-34 was lost with its machine). That rule still missed one case: runs of jitter that lengthened with its rising miss limit put every reload on the last cycle of a run, and the lane never relocked. At commit 4ff5d0d a search that sees no d = 1 in 17 consecutive good cycles loads the pointer and locks in that cycle, with its tests in the phase run (bench-12), and is taken through lane-15 and top-37 (top-36 was lost with its machine; top-37 is routed, not yet finished). Review row E stays open as a plan item.
 - Review row I: the falling edge of core_clk still lags its rising edge at SS after the inverter trunk; run top-18 clocks the SRAMs later instead (CTS_MACRO_DELAY): after its tree, 563 of 1,785 violating endpoints were SRAM inputs (top-13: 7,427 of 7,912; placement parasitics, scan enable free).
 - The compensator port registers' clock (review rows H and I): 25 of 4,128 outside the 41.7 ps window at SS in top-29's sign-off (49.2 ps; top-27: 118, 66.3 ps), after the routed repair stage's 139 leaf moves; 23 fall outside at TT and at FF, where top-27 had 2 and 1, so some moves overshoot by about a stage. The routed ECO rounds of branch s10-eco, which routed incrementally, stopped on DRT-1231; the stage routes every net again instead (runs/top.rst).
 - IR drop at the top (review row 12): 1.62% VDD and 1.71% VSS against 2.5% in top-29's sign-off with the M6 pair centred on the partitions' pin middles (commit 902baed) and feed points every 20 um; 2.58% and 2.86% in top-31's, whose taller partition (lane-12) had moved that middle by 2.16 um. The pair is centred again and the power grid stage checks it (commit dbb460a); not yet measured on a routed top.
